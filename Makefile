@@ -1,0 +1,116 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS = 8
+OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+STAMP = flow/stamp.sh
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+.PHONY: FORCE
+FORCE:
+
+# partition txs_preeq
+
+PREEQ = build/txs_preeq
+PREEQ_FLOW = flow/txs_preeq
+PREEQ_CONFIG = $(PREEQ_FLOW)/config.mk
+include $(PREEQ_CONFIG)
+
+PREEQ_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PREEQ_CONFIG) WORK_HOME=$(PREEQ) FLOW_VARIANT=base \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PREEQ_SYNTH_DONT_USE)"
+PREEQ_ORFS_RESULTS = $(PREEQ)/results/asap7/txs_preeq/base
+PREEQ_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl
+PREEQ_COMMON = $(PREEQ_FLOW)/common.tcl $(PREEQ_FLOW)/layout.tcl $(PREEQ)/settings.tcl $(PREEQ_SDC)
+
+# An own stage reads the previous database and writes its own. It is redone
+# when the content of its inputs changes.
+define preeq_stage
+$(PREEQ)/$(1).inputs: $(PREEQ)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(PREEQ)/$(2).odb $(PREEQ_FLOW)/$(3).tcl $(PREEQ_COMMON)
+
+$(PREEQ)/$(1).odb: $(PREEQ)/$(1).inputs
+	@mkdir -p $(PREEQ)/log $(PREEQ)/report
+	SETTINGS=$(PREEQ)/settings.tcl SDC=$(firstword $(PREEQ_SDC)) INPUT_DB=$(PREEQ)/$(2).odb \
+	OUTPUT_DB=$(PREEQ)/$(1).tmp.odb \
+	$(OPENROAD) $(PREEQ_FLOW)/$(3).tcl 2>&1 | tee $(PREEQ)/log/$(1).log
+	mv $(PREEQ)/$(1).tmp.odb $$@
+endef
+
+.PHONY: preeq preeq-synth
+preeq: preeq-place
+
+# synthesis
+preeq-synth: $(PREEQ)/1_synth.odb
+
+$(PREEQ)/1_synth.inputs: FORCE
+	@$(STAMP) $@ $(VERILOG_FILES) $(PREEQ_CONFIG) $(PREEQ_SDC) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+
+$(PREEQ)/1_synth.odb: $(PREEQ)/1_synth.inputs
+	$(PREEQ_ORFS) clean_synth
+	$(PREEQ_ORFS) synth
+	$(PREEQ_ORFS) vars
+	cp $(PREEQ_ORFS_RESULTS)/1_2_yosys.v $(PREEQ)/1_synth.v
+	cp $(PREEQ)/objects/asap7/txs_preeq/base/vars.tcl $(PREEQ)/settings.tcl
+	cp $(PREEQ_ORFS_RESULTS)/1_synth.odb $@
+
+# floorplan
+.PHONY: preeq-floorplan
+preeq-floorplan: $(PREEQ)/2_4_scan.odb
+
+$(eval $(call preeq_stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call preeq_stage,2_2_taps,2_1_floorplan,tapcell))
+$(eval $(call preeq_stage,2_3_grid,2_2_taps,power_grid))
+$(eval $(call preeq_stage,2_4_scan,2_3_grid,scan_swap))
+
+# placement
+.PHONY: preeq-global preeq-place
+preeq-global: $(PREEQ)/3_2_scan_chains.odb
+preeq-place: $(PREEQ)/report/3_timing.rpt
+
+$(eval $(call preeq_stage,3_1_global_place,2_4_scan,global_place))
+$(eval $(call preeq_stage,3_2_scan_chains,3_1_global_place,scan_chains))
+$(eval $(call preeq_stage,3_3_repair,3_2_scan_chains,repair))
+$(eval $(call preeq_stage,3_4_detail_place,3_3_repair,detail_place))
+
+$(PREEQ)/report/3_timing.inputs: $(PREEQ)/3_4_detail_place.odb FORCE
+	@$(STAMP) $@ $< $(PREEQ_FLOW)/timing_report.tcl $(PREEQ_COMMON)
+
+$(PREEQ)/report/3_timing.rpt: $(PREEQ)/report/3_timing.inputs
+	SETTINGS=$(PREEQ)/settings.tcl SDC=$(firstword $(PREEQ_SDC)) INPUT_DB=$(PREEQ)/3_4_detail_place.odb REPORT=$@.tmp \
+	$(OPENROAD) $(PREEQ_FLOW)/timing_report.tcl 2>&1 | tee $(PREEQ)/log/3_timing.log
+	mv $@.tmp $@
+
+# floorplan and scan targets
+# CI checks the database after global placement and chain stitching, which
+# no later stage changes in these respects.
+.PHONY: preeq-check preeq-check-bad
+PREEQ_CHECK_DB ?= $(PREEQ)/3_4_detail_place.odb
+PREEQ_CHECK = CHECK_START_DB=$(PREEQ)/2_4_scan.odb CHECK_SETTINGS=$(PREEQ_FLOW)/layout.tcl \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+preeq-check: $(PREEQ_CHECK_DB)
+	CHECK_DB=$< $(PREEQ_CHECK)
+
+# The bad case must fail on exactly the three faults it puts in.
+preeq-check-bad: $(PREEQ_CHECK_DB)
+	@mkdir -p $(PREEQ)/test
+	CHECK_GOOD_DB=$< CHECK_BAD_DB=$(PREEQ)/test/bad.odb $(OPENROAD) tests/cases/check_floorplan_bad.tcl
+	! CHECK_DB=$(PREEQ)/test/bad.odb $(PREEQ_CHECK) >$(PREEQ)/test/check_floorplan_bad.log 2>&1
+	grep -A1 '^FAIL' $(PREEQ)/test/check_floorplan_bad.log
+	grep -q '^FAIL macro halos' $(PREEQ)/test/check_floorplan_bad.log
+	grep -q '^FAIL macro orientation' $(PREEQ)/test/check_floorplan_bad.log
+	grep -q '^FAIL pins on the east edge' $(PREEQ)/test/check_floorplan_bad.log
+	grep -q 'check_floorplan: 3 passed, 3 failed' $(PREEQ)/test/check_floorplan_bad.log
+	@echo "check_floorplan: the bad case failed on its three faults"
+
+# picture
+.PHONY: preeq-image
+preeq-image: $(PREEQ)/3_4_detail_place.odb
+	QT_QPA_PLATFORM=offscreen SETTINGS=$(PREEQ)/settings.tcl INPUT_DB=$< IMAGE=doc/images/txs_preeq_placed.png \
+	$(OPENROAD) $(PREEQ_FLOW)/image.tcl
+
+# continuous integration
+.PHONY: ci
+ci:
+	$(MAKE) preeq-global
+	$(MAKE) preeq-check preeq-check-bad PREEQ_CHECK_DB=$(PREEQ)/3_2_scan_chains.odb

@@ -1,0 +1,36 @@
+source constraints/txs_budget.tcl
+
+# clock
+create_clock -name clk -period $func_period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay
+set_timing_derate -late [expr {1.0 + $ocv_derate}] -cell_delay
+set_timing_derate -early [expr {1.0 - $ocv_derate}] -net_delay
+set_timing_derate -late [expr {1.0 + $ocv_derate}] -net_delay
+
+# The tap macros have a typical view only, so their arcs take twice the derate.
+set_timing_derate -early [expr {1.0 - $typical_only_derate}] -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late [expr {1.0 + $typical_only_derate}] -cell_delay [get_lib_cells */fakeram7_64x28]
+
+# mode
+# functional mode: scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+
+# port drivers, left out of the timing views
+set_driving_cell -lib_cell $preeq_clock_driver [get_ports clk]
+set_driving_cell -lib_cell $preeq_input_driver [all_inputs -no_clocks]
+
+# port loads
+set_load $preeq_output_load [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max $preeq_input_max [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $preeq_input_min [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $preeq_output_max [all_outputs]
+set_output_delay {*}$outside -min $preeq_output_min [all_outputs]

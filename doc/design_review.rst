@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification or plan, and the test or run that
+covers it, with its status at the commit that carries this file. R1 to R12
+come from the first review of the plan; S1 to S3 from a second reading of
+the plan, in which nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, status
+   * - R1
+     - The shaper alone is reset in mid-traffic while the encoder still owes
+       requests. Their words arrive after reset, are matched to new FIFO
+       entries, and every later slot has the wrong format, taps and frame
+       flag.
+     - high
+     - After reset no request is made until the link has been quiet for 40
+       cycles; a data word with no outstanding request is dropped. The
+       32-cycle round trip is defined at the pins.
+     - bench run ``reset``: reset in mid-traffic, encoder not reset, ``RUN``
+       written in the first accepted cycle, minimum length from a random
+       start
+   * - R2
+     - 80 ps of skew was planned without derates. A register in
+       ``u_preeq_0`` against one in the east strip has about 390 ps
+       unshared, and 5% early and late adds about 39 ps: 119 ps against 100.
+     - high
+     - Skew is budgeted at SS with derates. The trunk stays shared until
+       about 40 ps before the partition pins; nominal targets of 10 ps pin
+       match, 30 ps partition skew, 15 ps for top registers.
+     - own insertion and skew script on the assembled design; not yet run
+       (no clock tree in this round)
+   * - R3
+     - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
+       this kit read 2.7% of drop, above the top's 2.2% share.
+     - high
+     - Each bump is given as the points of the M9 straps under its 16 um
+       pad. The plan states the power density.
+     - sign-off drop at both levels with those sources; not yet run
+   * - R4
+     - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
+       (89%), because a request is outstanding for the round trip and four
+       cycles.
+     - medium
+     - 20 entries and 20 credits; the round trip is from request pin to
+       first word pin.
+     - bench run ``workload`` at a 32-cycle round trip, figure
+       ``symbols_per_cycle`` of 32
+   * - R5
+     - The 64 pattern bits need two writes. A wrap between them gives a
+       frame of half old and half new formats; a length write across a wrap
+       does the same.
+     - medium
+     - Pattern and length are shadow registers, committed together at the
+       next frame start.
+     - bench run ``commit``
+   * - R6
+     - Length 8 changed to 64 while frames of 8 are in the FIFO: slot 7 is
+       no longer last, two frames' counts merge and one trim is made on 80
+       slots.
+     - medium
+     - The sequencer sets first-slot and last-slot flags in each FIFO
+       entry; format presence comes from the entries.
+     - bench run ``length``, scales checked against the model
+   * - R7
+     - A configuration word between a slot's two words zeroed symbol 32 of
+       the first and symbol -1 of the second, although they are adjacent on
+       the line.
+     - medium
+     - Neighbours cross at most one non-data cycle and are zero beyond.
+       With D=2 (row D1) only symbol -1 is used, taken from a history
+       register at the window launch, so no look-ahead stage is needed.
+     - bench run ``config``: writes inside slots, back to back and at slot
+       edges
+   * - R8
+     - With 6-bit samples and a shift of 4, an output clipped only at a
+       peak gain of 4, so the clip count stayed 0 and both scales climbed;
+       a 16QAM scale above 82 saturated in the mapper unseen.
+     - medium
+     - Unity tap 16 with a rounded shift of 3; scales held to 251 (QPSK)
+       and 82 (16QAM).
+     - bench run ``clip``: peak gain 2 to 3 with the loop lowering a scale,
+       and both scales at their ceilings
+   * - R9
+     - The budget counted from each partition's own mean arrival. A
+       re-closed partition whose mean moves by 30 ps loses 30 ps on every
+       output path flat, unseen at partition level.
+     - medium
+     - Each budget states the routed partition's pin-to-register latency
+       within 10 ps; the re-close holds it and the top tree is balanced to
+       it.
+     - flat timing and the per-instance port slack table; not yet run
+   * - R10
+     - Corridors were sized at 98% of usable tracks for D=3, and D=4
+       overflowed them by 24 tracks.
+     - medium
+     - Bands of 24 um beside the 12 um channel, 60 um in all, 10% spare at
+       D=4.
+     - the top's global-route overflow and congestion map; not yet run
+   * - R11
+     - The partition outline was the bare quotient of cell and macro area
+       at 54%, without scan growth, tap cells or core margin, so the core
+       came out at 59%.
+     - medium
+     - The core is sized from cell area with scan, taps and macros at 54%,
+       and the outline adds the margin.
+     - floorplan check script's utilization figure on the placed partition
+   * - R12
+     - Floor shifts made levels asymmetric (QPSK at scale 180 gave +22 and
+       -23) and put a half-LSB offset on every rail.
+     - low
+     - Products are formed on magnitudes and negated; both shifts round.
+     - bench run ``symmetry``: all-equal and alternating labels
+   * - S1
+     - The 20 requests made before a reset are answered after it, delayed
+       by 20 configuration words that the encoder sends to set the shaper
+       up again. The 40-cycle quiet time, counted from reset, ends before
+       the old words do, and about 15 of them are taken as answers to new
+       requests.
+     - high
+     - The quiet count restarts at every link word, of either type, and the
+       first request waits for it to expire. The round trip excludes
+       cycles that carry earlier answers or configuration words.
+     - bench run ``reset``: configuration words during the hold-off after
+       20 outstanding requests
+   * - S2
+     - A commit waits for the wrap. A shadow write made before the wrap
+       for the next update is copied with it, and a frame runs with a
+       pattern that nobody committed.
+     - medium
+     - A commit copies the shadow set into a pending set; the frame start
+       copies the pending set, and a later commit replaces it.
+     - bench run ``commit``: new shadow write between a commit and its wrap
+   * - S3
+     - The first frame's pattern and a restart after a mid-frame stop were
+       undefined: the first frame could use the reset pattern, and a
+       restart at slot 0 left a frame without a last-slot flag, so its
+       counts merged into the next trim.
+     - medium
+     - A cleared ``RUN`` takes effect after the frame's last slot is
+       requested. A start is always at slot 0, and a pending commit applies
+       at a start as at a wrap.
+     - bench run ``errors``: ``RUN`` cleared mid-frame and set again with a
+       new commit
+
+Later change
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - case worked through
+     - severity
+     - outcome
+     - covered by, status
+   * - D1
+     - The first synthesis gave 32,310 cells a partition at D=3, 24% above
+       the plan. D=2 (direct taps at offsets -1 and 0) was worked through
+       the plan: the window narrows to five symbols, the tap set to 112 bits
+       in four macros, the look-ahead stage has no work, latency falls to 10
+       cycles for every format, the power loop stays at 4 cycles, and the
+       trim of frame F still reaches frame F+2 with eight-slot frames. No
+       failing case was found.
+     - --
+     - D=2 adopted; the specification and plan carry it.
+     - every bench run checks latency 10 and the new arithmetic against the
+       model
+
+The first review also noted that the product stage is the longest, at an
+estimated 910 ps against 970 ps. No failing case was shown; the tap
+broadcast was moved into the macro stage with a tap register in each stripe.
+Hold budgets at the partition boundary were not reviewed, because the plan
+did not state them; the first budget now gives them.

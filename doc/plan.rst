@@ -1,0 +1,241 @@
+Takahe-TXS design plan
+======================
+
+Takahe-TXS is the transmit shaper of a 100G to 200G coherent DSP. It maps
+FEC labels of 32 dual-polarization symbols per cycle to QPSK or 16QAM levels
+slot by slot, scales each slot by its format's power ratio and
+pre-equalizes every symbol with per-slot taps. It is built on ASAP7 at
+1.0 GHz as one top level, ``txs_shaper``, around eight copies of one hardened
+partition, ``txs_preeq`` (``u_preeq_0`` to ``u_preeq_7``). The ports,
+registers and behaviour are given in the interface specification; this
+document gives the structure, floorplan, clocking, power and the partition
+boundary budget, with the sizes derived from them.
+
+Targets
+-------
+
+================================ =============================================
+item                             target
+================================ =============================================
+clock                            ``clk``, 1.0 GHz (``func``), 100 MHz (``shift``);
+                                 uncertainty 30 ps setup, 8 ps hold
+corners                          setup and hold at SS 0.63 V 100 C with 5% OCV;
+                                 hold also at FF
+input delay                      450 ps on ``enc_*``
+output delay                     400 ps on ``fmt_req_*``, 550 ps on ``smp_*``
+clock insertion                  at most 595 ps pin to every flop and macro
+clock skew                       at most 100 ps across both levels
+latency                          at most 12 cycles labels to samples, constant;
+                                 at most 8 cycles partition output to scale
+SLVT share                       at most 28% of cells
+partition                        tall rectangle, 54% utilization at start,
+                                 M1 to M6, pins on the long edge facing the top
+top                              near-square, labels west, samples east,
+                                 M1 to M7, channels at most 12 um, M8 and M9
+                                 power
+static IR drop                   at most 3% per rail, 1.0 mW per tap macro
+scan                             six chains per partition, four in the top
+================================ =============================================
+
+Structure
+---------
+
+The top logic holds the configuration registers and the request sequencer,
+decodes the link, maps labels to levels and builds the eight partitions'
+windows. Each partition holds its own copy of the tap store in four
+``fakeram7_64x28`` macros behind the wrapper ``txs_tap_ram`` (32 macros in
+all) and four stripes, one for each of its symbol positions. A stripe has its
+own tap register and the two polarizations' 2x2 I/Q filters, eight
+multipliers each, so a partition has 64 tap multipliers.
+The top captures the partitions' outputs, registers the sample word and
+closes the power-ratio loop.
+
+Pipeline
+~~~~~~~~
+
+======= ======== =============================================================
+edge    level    work
+======= ======== =============================================================
+1       top      link input register (west strip)
+2       top      decode, match with the FIFO head, map by multiplexer
+3       top      window launch with the symbol -1 history, tap command (spine)
+4       partition input registers
+5       partition macro access, window delay
+6       partition stripe tap registers load the macro output, window delay
+7       partition products and the first adder level
+8       partition final sum, rounding, saturation, clip count, output registers
+9       top      return capture (spine)
+10      top      output register (east strip), clip sum
+11      top      clip accumulators
+12      top      trim
+======= ======== =============================================================
+
+The latency from link to samples is 10 cycles for every format; two cycles
+of the 12-cycle limit are spare. Partition output (edge 8) to an updated
+scale (edge 12) is 4 cycles against the limit of 8. With two direct taps at
+offsets -1 and 0 no symbol of the next word is needed, so the plan's
+look-ahead stage has no work and is left out.
+
+Sizing
+~~~~~~
+
+The direct-filter tap count D sets the partition size and was fixed by the
+first synthesis of the partition, whose recipe is the one that later met
+timing at placement (ABC-mapped adders, hierarchical, RVT first).
+
+===== ======================= ============================================
+D     cells, first synthesis  note
+===== ======================= ============================================
+3     32,310                  the plan's starting point, 80 multipliers
+2     26,582                  measured with D=3's tap registers and macros
+                              still in place; about 26,300 without them
+===== ======================= ============================================
+
+D=4 adds a sixth product to every rail and can only be larger than D=3. D=2
+comes nearest the planned 26,000 cells and is used. Its direct taps sit at
+offsets -1 and 0, like the cross taps. A tap set is 14(2D+4) = 112 bits,
+held in D+2 = 4 macros of 28 bits. Throughput does not depend on D.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is sized at 54% utilization from the synthesized cell
+area, the scan flops' extra area (about 0.07 um2 a flop), the tap cells and
+the four macros of 14.63 by 6.0 um; the outline adds the core margin. The
+block is a tall rectangle whose east edge carries every signal pin and the
+clock pin in R0.
+
+The datapath is four horizontal stripes, one for each symbol position. The
+window pins of position j (symbol 4k-1+j) feed stripes j-1 and j and sit
+beside them, and each stripe's output pins sit beside it. The four macros
+stand in a column against the west edge at mid-height, in MY so that their
+pins on the macro's left edge face the datapath. The stripe tap registers
+lie between the macro column and their stripes, so the 112-bit read data
+crosses at most half the block height in the macro stage, which has slack,
+and not in the product stage, which is the longest.
+
+Top
+~~~
+
+The top is near-square, in two rows of four partitions. The top logic is a
+vertical spine at the centre, 38 um wide, from the south edge to the north
+edge. West of the spine stand a near column (``u_preeq_1`` upper,
+``u_preeq_5`` lower) and a far column (``u_preeq_0``, ``u_preeq_4``) in R0;
+east of it a near column (``u_preeq_2``, ``u_preeq_6``) and a far column
+(``u_preeq_3``, ``u_preeq_7``) in MY, so every pin edge faces the spine. The
+eight places are near or far, upper or lower, flipped or not.
+
+Partitions route M1 to M6, so the top crosses them only on M7, which is
+vertical. Every east-west wire of the top runs in the channel between the
+rows or in two bands along the north and south edges.
+
+=============== =============================================================
+column crossed  bits crossing
+=============== =============================================================
+west far        258 link bits
+west near       258 link bits and the far partitions' 600 port bits
+east near       768 sample bits, the far partitions' 330 input bits and 22
+                clip and scan bits
+east far        1,026 sample bits
+=============== =============================================================
+
+At about 22 usable tracks a micrometre on M4 and M6 (60% of the raw tracks),
+the 1,120 bits crossing the east near column need 51 um of corridor, and
+1,168 with D=4. These planning figures are for D=3; D=2 narrows each window
+by 24 bits, which leaves more spare tracks. The north and south bands are each 24 um beside the 12 um
+channel between the rows, 60 um in all, which leaves 10% of the usable
+tracks for clock branches and the reset tree. Strips of 6 um along the west
+and east edges carry the link input registers and the output registers, with
+the link and sample pins spread over the whole edge. ``clk`` and ``rst_n``
+enter on the south edge at the spine, and the scan ports on the north and
+south edges within the spine. With partitions of about 57 by 126 um, the top
+is about 305 um wide (two 6 um strips, four partitions, two 12 um channels
+and the spine with its margins) and 310 um tall (two rows and 60 um of bands
+and channel).
+
+Clocking
+--------
+
+One clock, ``clk``, enters on the south edge at the spine. The top trunk runs
+up the spine on M7 as one shared path and branches in the channel and the
+bands to the partitions' clock pins, so the unshared part of any path stays
+near 200 ps.
+
+=============================== ==============================================
+segment                         plan at SS, nominal
+=============================== ==============================================
+``clk`` pin to partition pins   180 to 240 ps, within 10 ps of each other
+partition pin to its registers  150 to 210 ps, skew 30 ps
+``clk`` pin to top registers    the partitions' mean register arrival,
+                                within 15 ps
+insertion, both levels          450 ps, 473 ps with the 5% late derate
+                                (limit 595 ps)
+skew, both levels               55 ps, about 75 ps with 5% derates on the
+                                unshared 200 ps (limit 100 ps)
+=============================== ==============================================
+
+Skew is judged at SS with the 5% derates, early and late, on the unshared
+part of each path. The macros take their clock from their partition's
+register tree, not from a separate macro tree. Clock gates are ICG cells
+behind the wrapper ``txs_clock_gate``, with SE on ``scan_en``; each stripe's
+tap register is gated, since it loads once a slot.
+
+Modes
+~~~~~
+
+``func`` runs at 1.0 GHz with ``scan_en`` held at 0 by case analysis.
+``shift`` runs at 100 MHz with ``scan_en`` held at 1. Full scan uses SDFH
+flops, which have only QN, so every chain inverts. They are swapped in by a
+database script after synthesis because the flow's scan replacement fails on
+this kit. Every register is reset synchronously, since no scan flop of the
+kit has an asynchronous reset.
+
+Power
+-----
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over
+the macros. The top adds M7 straps that join the partitions' M6 to an M8 and
+M9 mesh. The block is fed from a flip-chip bump array with each rail's bumps
+50 um apart. Each bump is given to sign-off as the points of the M9 straps
+under its 16 um pad, because that is where the current enters. The 3% drop
+limit is shared as 0.8% in the partition and 2.2% in the top, since the two
+drops add. Each tap macro is taken at 1.0 mW, so four macros alone give about
+0.55 W/mm2 over a partition, and the block is planned at about 1.6 W/mm2.
+
+Partition boundary budget
+-------------------------
+
+Every partition port is registered on both sides, so the partition needs
+little of the cycle and the top's wire needs most of it. The budget counts
+from the mean clock arrival at the registers of the level that is timed,
+because a shift of the partition's mean moves every port path flat but not
+at partition level.
+
+First budget
+~~~~~~~~~~~~
+
+============================ ======== =========================================
+item                         value    reason
+============================ ======== =========================================
+input delay, max             650 ps   the top launch register's clock-to-output
+                                      and up to about 200 um of buffered wire
+                                      to a far partition
+input delay, min             50 ps    the top's shortest register-to-pin path,
+                                      a launch register beside a near pin
+output delay, max            650 ps   wire from the pin back to the spine's
+                                      return capture register and its setup
+output delay, min            0 ps     the top's capture register holds its
+                                      own margin
+partition clock latency      180 ps   pin to the mean of the registers, the
+                                      plan's 150 to 210 ps; replaced by the
+                                      routed partition's value within 10 ps
+============================ ======== =========================================
+
+The partition is left 1000 - 650 - 30 = 320 ps from an input pin to its
+register and from its register to an output pin. The second budget is set
+from the first flat run with extracted parasitics, port by port, from the
+worst of the eight instances and at least 10 ps inside it. Under it, no port
+path may be more than 25 ps worse flat than at partition level.

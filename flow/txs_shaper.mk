@@ -1,0 +1,114 @@
+# top txs_shaper
+
+SHAPER = build/txs_shaper
+SHAPER_FLOW = flow/txs_shaper
+SHAPER_CONFIG = $(SHAPER_FLOW)/config.mk
+SHAPER_ABSTRACT = $(SHAPER)/abstract
+SHAPER_OPENROAD = openroad -threads 4 -no_splash -exit
+SHAPER_STAMP = flow/stamp.sh
+SHAPER_SDC = constraints/txs_shaper_func.sdc constraints/txs_budget.tcl
+
+# partition views
+# The view comes from the placed partition until it is routed. Its clock then
+# has no tree, and the budget's planned latency stands in for it; clear
+# SHAPER_PARTITION_LATENCY once the view comes from a routed database.
+SHAPER_PARTITION_DB ?= build/txs_preeq/3_4_detail_place.odb
+SHAPER_PARTITION_SETTINGS = build/txs_preeq/settings.tcl
+SHAPER_PARTITION_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl
+SHAPER_PARTITION_LATENCY ?= $(shell sed -n 's/^set preeq_clock_latency *\([0-9.]*\).*/\1/p' constraints/txs_budget.tcl)
+
+# the partition flow's cell choices
+SHAPER_VT = RVT LVT SLVT
+SHAPER_DONT_USE = $(PREEQ_DONT_USE)
+SHAPER_SYNTH_DONT_USE = $(PREEQ_SYNTH_DONT_USE)
+
+SHAPER_ENV = SHAPER_BUILD=$(SHAPER) SHAPER_ABSTRACT_DIR=$(SHAPER_ABSTRACT) \
+	SHAPER_NETLIST=$(SHAPER)/1_synth.v SHAPER_SDC=$(firstword $(SHAPER_SDC)) \
+	SHAPER_VT="$(SHAPER_VT)" SHAPER_DONT_USE="$(SHAPER_DONT_USE)"
+
+.PHONY: shaper shaper-abstract shaper-synth shaper-floorplan shaper-place shaper-congestion shaper-image
+shaper: shaper-place shaper-congestion
+
+# abstract, one corner a session
+shaper-abstract: $(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_ABSTRACT)/txs_preeq_FF.lib
+
+$(SHAPER_ABSTRACT)/abstract.inputs: FORCE
+	@$(SHAPER_STAMP) $@ $(SHAPER_PARTITION_DB) $(SHAPER_PARTITION_SETTINGS) $(SHAPER_PARTITION_SDC) flow/abstract.tcl \
+		<(echo latency $(SHAPER_PARTITION_LATENCY))
+
+$(SHAPER_ABSTRACT)/txs_preeq_%.lib: $(SHAPER_ABSTRACT)/abstract.inputs
+	@mkdir -p $(SHAPER)/log
+	ABSTRACT_ODB=$(SHAPER_PARTITION_DB) ABSTRACT_SETTINGS=$(SHAPER_PARTITION_SETTINGS) \
+	ABSTRACT_SDC=$(firstword $(SHAPER_PARTITION_SDC)) ABSTRACT_CELL=txs_preeq ABSTRACT_CORNER=$* \
+	ABSTRACT_DIR=$(SHAPER_ABSTRACT) ABSTRACT_CLOCK_LATENCY=$(SHAPER_PARTITION_LATENCY) \
+	ABSTRACT_LEF=$(if $(filter SS,$*),$(SHAPER_ABSTRACT)/txs_preeq.lef) \
+	$(SHAPER_OPENROAD) flow/abstract.tcl 2>&1 | tee $(SHAPER)/log/abstract_$*.log
+
+$(SHAPER_ABSTRACT)/txs_preeq.lef: $(SHAPER_ABSTRACT)/txs_preeq_SS.lib
+
+# synthesis
+SHAPER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(SHAPER_CONFIG) WORK_HOME=$(SHAPER)/orfs FLOW_VARIANT=base \
+	SHAPER_ABSTRACT_DIR=$(SHAPER_ABSTRACT) NUM_CORES=4 DONT_USE_CELLS="$(SHAPER_SYNTH_DONT_USE)"
+SHAPER_VERILOG = $(filter-out rtl/txs_preeq% rtl/txs_tap_ram.sv,$(wildcard rtl/txs_*.sv))
+
+shaper-synth: $(SHAPER)/1_synth.v
+
+$(SHAPER)/1_synth.inputs: $(SHAPER_ABSTRACT)/txs_preeq.lef $(SHAPER_ABSTRACT)/txs_preeq_SS.lib FORCE
+	@$(SHAPER_STAMP) $@ $(SHAPER_VERILOG) $(SHAPER_CONFIG) $(SHAPER_SDC) \
+		$(SHAPER_ABSTRACT)/txs_preeq.lef $(SHAPER_ABSTRACT)/txs_preeq_SS.lib <(echo dont_use $(SHAPER_SYNTH_DONT_USE))
+
+$(SHAPER)/1_synth.v: $(SHAPER)/1_synth.inputs
+	$(SHAPER_ORFS) clean_synth
+	$(SHAPER_ORFS) do-yosys-canonicalize do-yosys
+	cp $(SHAPER)/orfs/results/asap7/txs_shaper/base/1_2_yosys.v $@
+
+# own stages
+# A stage reads the previous database and writes its own, and is redone when
+# the content of its inputs changes.
+define shaper_stage
+$(SHAPER)/$(1).inputs: $(2) FORCE
+	@$$(SHAPER_STAMP) $$@ $(2) $(3) $(SHAPER_FLOW)/views.tcl $(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_SDC) \
+		<(echo dont_use $$(SHAPER_DONT_USE))
+
+$(SHAPER)/$(1).odb: $(SHAPER)/$(1).inputs
+	@mkdir -p $(SHAPER)/log
+	$(SHAPER_ENV) SHAPER_CORNER=SS $(4) $(SHAPER_OPENROAD) $(firstword $(3)) 2>&1 | tee $(SHAPER)/log/$(1).log
+endef
+
+# The partition flow's swap script serves the top too. It reads its settings
+# and writes the database that it is given.
+SHAPER_SWAP = SETTINGS=$(SHAPER_PARTITION_SETTINGS) INPUT_DB=$(SHAPER)/2_2_power.odb OUTPUT_DB=$(SHAPER)/2_3_scan.odb
+
+$(eval $(call shaper_stage,2_1_floorplan,$(SHAPER)/1_synth.v $(SHAPER_ABSTRACT)/txs_preeq.lef,$(SHAPER_FLOW)/floorplan.tcl))
+$(eval $(call shaper_stage,2_2_power,$(SHAPER)/2_1_floorplan.odb,$(SHAPER_FLOW)/power.tcl))
+$(eval $(call shaper_stage,2_3_scan,$(SHAPER)/2_2_power.odb,flow/txs_preeq/scan_swap.tcl flow/txs_preeq/common.tcl $(SHAPER_PARTITION_SETTINGS),$(SHAPER_SWAP)))
+$(eval $(call shaper_stage,3_1_global,$(SHAPER)/2_3_scan.odb,$(SHAPER_FLOW)/global_place.tcl))
+$(eval $(call shaper_stage,3_2_repair,$(SHAPER)/3_1_global.odb,$(SHAPER_FLOW)/repair.tcl))
+$(eval $(call shaper_stage,3_3_place,$(SHAPER)/3_2_repair.odb,$(SHAPER_FLOW)/detail.tcl))
+
+shaper-floorplan: $(SHAPER)/2_3_scan.odb
+
+# placement and its timing, estimates against the placed partition's views
+shaper-place: $(SHAPER)/reports/timing_SS.txt $(SHAPER)/reports/timing_FF.txt
+
+$(SHAPER)/reports/timing_%.inputs: $(SHAPER)/3_3_place.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_FLOW)/timing.tcl $(SHAPER_FLOW)/views.tcl $(SHAPER_ABSTRACT)/txs_preeq_$*.lib $(SHAPER_SDC)
+
+$(SHAPER)/reports/timing_%.txt: $(SHAPER)/reports/timing_%.inputs
+	$(SHAPER_ENV) SHAPER_CORNER=$* $(SHAPER_OPENROAD) $(SHAPER_FLOW)/timing.tcl 2>&1 | tee $(SHAPER)/log/timing_$*.log
+
+# global route for overflow
+shaper-congestion: $(SHAPER)/3_4_route.odb
+
+$(SHAPER)/3_4_route.inputs: $(SHAPER)/3_3_place.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_FLOW)/congestion.tcl
+
+$(SHAPER)/3_4_route.odb: $(SHAPER)/3_4_route.inputs
+	$(SHAPER_ENV) $(SHAPER_OPENROAD) $(SHAPER_FLOW)/congestion.tcl 2>&1 | tee $(SHAPER)/log/3_4_route.log
+
+# picture
+shaper-image: $(SHAPER)/3_3_place.odb
+	@mkdir -p doc/images
+	$(SHAPER_ENV) IMAGE=doc/images/txs_shaper_placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] views.tcl]
+read_db $build/2_3_scan.odb
+read_sdc $::env(SHAPER_SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# fence members
+# the flop swap made the registers anew, so membership is given here
+set members [dict create west_strip {u_link/*} east_strip {u_out/*}]
+dict for {name patterns} $members {
+  set group [$block findGroup $name]
+  set count 0
+  foreach pattern $patterns {
+    foreach inst [get_cells -quiet -hierarchical $pattern] {
+      $group addInst [sta::sta_to_db_inst $inst]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "place: no cells match $patterns for $name"
+  }
+  puts "place: $name holds $count cells"
+}
+
+# global placement
+# timing-driven mode keeps its trial buffers by default; they are dropped here
+# so that the chains below see the synthesized netlist and repair_design does
+# the buffering
+global_placement -density 0.60 -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+
+# chain stitching
+# the top's own chains are the scan ports that reach no partition; flops are
+# dealt to them by x, and each chain climbs the half of its share nearer the
+# spine and comes down the other half, so that both ends stay near the ports
+# at the foot of the spine
+proc center_x { inst } {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc center_y { inst } {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc reaches_partition { net } {
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+set chains {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] && ![reaches_partition [$bterm getNet]] } {
+    lappend chains $bit
+  }
+}
+set chains [lsort -integer $chains]
+if { [llength $chains] == 0 || [llength $chains] > 8 } {
+  error "scan: [llength $chains] scan inputs reach no partition"
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend flops [list [center_x $inst] $inst]
+  }
+}
+set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+set spine [expr {[[$block getDieArea] xMax] / 2}]
+set share [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+foreach bit $chains {
+  set part [lrange $flops [expr {$bit * $share}] [expr {($bit + 1) * $share - 1}]]
+  set by_distance [lsort -integer -index 0 [lmap inst $part { list [expr {abs([center_x $inst] - $spine)}] $inst }]]
+  set half [expr {[llength $part] / 2}]
+  set near [lmap entry [lrange $by_distance 0 [expr {$half - 1}]] { list [center_y [lindex $entry 1]] [lindex $entry 1] }]
+  set far [lmap entry [lrange $by_distance $half end] { list [center_y [lindex $entry 1]] [lindex $entry 1] }]
+  set order [concat \
+    [lmap entry [lsort -integer -index 0 $near] { lindex $entry 1 }] \
+    [lmap entry [lsort -integer -decreasing -index 0 $far] { lindex $entry 1 }]]
+
+  set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  if { $previous eq "NULL" } {
+    set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
+    [$block findBTerm "scan_in\[$bit\]"] connect $previous
+  }
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "scan_chain_${bit}_[llength [$block getNets]]"]
+      $output connect $previous
+    }
+  }
+
+  # the port was tied low in the RTL
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set tie [$port getNet]
+  if { $tie ne "NULL" } {
+    $port disconnect
+    if { [llength [$tie getITerms]] <= 1 && [llength [$tie getBTerms]] == 0 } {
+      foreach iterm [$tie getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie
+    }
+  }
+  $port connect $previous
+  puts "scan: chain $bit has [llength $order] flops"
+}
+
+write_db $build/3_1_global.odb

@@ -1,0 +1,58 @@
+set build $::env(SHAPER_BUILD)
+read_db $build/2_1_floorplan.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M7 pitch
+# rows in the strips are cut off by the outer partitions, so each strip needs
+# its own VDD and VSS strap; the pitch near 5.4 um is stretched until a pair
+# falls on the middle of both strips, which also puts both nets over every
+# 10 um channel
+set strap 0.544
+set pair [expr {3 * $strap}]
+set strip_middle {}
+foreach name {west_strip east_strip} {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  lappend strip_middle [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
+}
+lassign $strip_middle west east
+set count [expr {round(($east - $west) / 5.4)}]
+set pitch [expr {round(($east - $west) / $count * 1000) / 1000.0}]
+set offset [expr {$west - $pair / 2 - [ord::dbu_to_microns [$core xMin]]}]
+puts [format "power: M7 pairs every %.3f um from %.3f um" $pitch [expr {$west - $pair / 2}]]
+
+# standard cells and mesh
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap -spacing $strap -pitch $pitch -offset $offset -snap_to_grid
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# default M8 to M9 via arrays break the gds wire rules
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# their M6 pins join the M7 straps; the default V6 arrays break V6 spacing
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getType] eq "BLOCK" ? [[$inst getMaster] getName] : [continue]}
+}]]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# connectivity
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $build/2_2_power.odb
