@@ -109,8 +109,44 @@ preeq-image: $(PREEQ)/3_4_detail_place.odb
 	QT_QPA_PLATFORM=offscreen SETTINGS=$(PREEQ)/settings.tcl INPUT_DB=$< IMAGE=doc/images/txs_preeq_placed.png \
 	$(OPENROAD) $(PREEQ_FLOW)/image.tcl
 
+# top txs_shaper
+
+include flow/txs_shaper.mk
+
+# sign-off checks of the function
+# Each run gets its own folder, since a run empties it first.
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+
+.PHONY: bench bench-preeq function-txs_shaper function-txs_preeq
+bench:
+	signoff run signoff/txs_shaper.toml --only lock,design,bench --out build/signoff/bench_txs_shaper
+
+bench-preeq:
+	signoff run signoff/txs_preeq.toml --only lock,design,bench --out build/signoff/bench_txs_preeq
+
+function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j 3 --out build/signoff/function_$*
+
+# early sign-off of constraints and taps
+# The top's netlist needs only the partition's abstract in CI, so its view
+# comes from the partition after global placement there.
+.PHONY: early-txs_preeq early-txs_shaper
+early-txs_preeq: $(PREEQ)/3_2_scan_chains.odb
+	signoff run signoff/txs_preeq.toml --early $< -j 2 --out build/signoff/early_txs_preeq
+
+early-txs_shaper:
+	$(MAKE) shaper-synth SHAPER_PARTITION_DB=$(SHAPER_EARLY_PARTITION_DB)
+	signoff run signoff/txs_shaper.toml --early $(SHAPER)/1_synth.v -j 2 --out build/signoff/early_txs_shaper
+
+SHAPER_EARLY_PARTITION_DB ?= $(PREEQ)/3_2_scan_chains.odb
+
 # continuous integration
-.PHONY: ci
+.PHONY: ci ci-layout
 ci:
+	$(MAKE) -j 3 --output-sync=target function-txs_shaper function-txs_preeq ci-layout
+
+ci-layout:
 	$(MAKE) preeq-global
 	$(MAKE) preeq-check preeq-check-bad PREEQ_CHECK_DB=$(PREEQ)/3_2_scan_chains.odb
+	$(MAKE) early-txs_preeq
+	$(MAKE) early-txs_shaper

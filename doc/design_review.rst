@@ -28,7 +28,7 @@ the plan, in which nothing was run.
        32-cycle round trip is defined at the pins.
      - bench run ``reset``: reset in mid-traffic, encoder not reset, ``RUN``
        written in the first accepted cycle, minimum length from a random
-       start
+       start; passes
    * - R2
      - 80 ps of skew was planned without derates. A register in
        ``u_preeq_0`` against one in the east strip has about 390 ps
@@ -54,7 +54,7 @@ the plan, in which nothing was run.
      - 20 entries and 20 credits; the round trip is from request pin to
        first word pin.
      - bench run ``workload`` at a 32-cycle round trip, figure
-       ``symbols_per_cycle`` of 32
+       ``symbols_per_cycle`` of 32; passes with 32.00
    * - R5
      - The 64 pattern bits need two writes. A wrap between them gives a
        frame of half old and half new formats; a length write across a wrap
@@ -62,7 +62,7 @@ the plan, in which nothing was run.
      - medium
      - Pattern and length are shadow registers, committed together at the
        next frame start.
-     - bench run ``commit``
+     - bench run ``commit``; passes
    * - R6
      - Length 8 changed to 64 while frames of 8 are in the FIFO: slot 7 is
        no longer last, two frames' counts merge and one trim is made on 80
@@ -70,7 +70,7 @@ the plan, in which nothing was run.
      - medium
      - The sequencer sets first-slot and last-slot flags in each FIFO
        entry; format presence comes from the entries.
-     - bench run ``length``, scales checked against the model
+     - bench run ``length``, scales checked against the model; passes
    * - R7
      - A configuration word between a slot's two words zeroed symbol 32 of
        the first and symbol -1 of the second, although they are adjacent on
@@ -80,7 +80,7 @@ the plan, in which nothing was run.
        With D=2 (row D1) only symbol -1 is used, taken from a history
        register at the window launch, so no look-ahead stage is needed.
      - bench run ``config``: writes inside slots, back to back and at slot
-       edges
+       edges; passes
    * - R8
      - With 6-bit samples and a shift of 4, an output clipped only at a
        peak gain of 4, so the clip count stayed 0 and both scales climbed;
@@ -89,7 +89,7 @@ the plan, in which nothing was run.
      - Unity tap 16 with a rounded shift of 3; scales held to 251 (QPSK)
        and 82 (16QAM).
      - bench run ``clip``: peak gain 2 to 3 with the loop lowering a scale,
-       and both scales at their ceilings
+       and both scales at their ceilings; passes (with ``length``)
    * - R9
      - The budget counted from each partition's own mean arrival. A
        re-closed partition whose mean moves by 30 ps loses 30 ps on every
@@ -113,13 +113,14 @@ the plan, in which nothing was run.
      - medium
      - The core is sized from cell area with scan, taps and macros at 54%,
        and the outline adds the margin.
-     - floorplan check script's utilization figure on the placed partition
+     - floorplan check script's utilization figure on the placed
+       partition; 54.07% at start in run ``preeq_d2_place_3``
    * - R12
      - Floor shifts made levels asymmetric (QPSK at scale 180 gave +22 and
        -23) and put a half-LSB offset on every rail.
      - low
      - Products are formed on magnitudes and negated; both shifts round.
-     - bench run ``symmetry``: all-equal and alternating labels
+     - bench run ``symmetry``: all-equal and alternating labels; passes
    * - S1
      - The 20 requests made before a reset are answered after it, delayed
        by 20 configuration words that the encoder sends to set the shaper
@@ -131,7 +132,7 @@ the plan, in which nothing was run.
        first request waits for it to expire. The round trip excludes
        cycles that carry earlier answers or configuration words.
      - bench run ``reset``: configuration words during the hold-off after
-       20 outstanding requests
+       20 outstanding requests; passes
    * - S2
      - A commit waits for the wrap. A shadow write made before the wrap
        for the next update is copied with it, and a frame runs with a
@@ -139,7 +140,8 @@ the plan, in which nothing was run.
      - medium
      - A commit copies the shadow set into a pending set; the frame start
        copies the pending set, and a later commit replaces it.
-     - bench run ``commit``: new shadow write between a commit and its wrap
+     - bench run ``commit``: new shadow write between a commit and its
+       wrap; passes
    * - S3
      - The first frame's pattern and a restart after a mid-frame stop were
        undefined: the first frame could use the reset pattern, and a
@@ -150,7 +152,7 @@ the plan, in which nothing was run.
        requested. A start is always at slot 0, and a pending commit applies
        at a start as at a wrap.
      - bench run ``errors``: ``RUN`` cleared mid-frame and set again with a
-       new commit
+       new commit; passes
 
 Later change
 ------------
@@ -175,7 +177,7 @@ Later change
      - --
      - D=2 adopted; the specification and plan carry it.
      - every bench run checks latency 10 and the new arithmetic against the
-       model
+       model; all twelve pass
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

@@ -96,6 +96,17 @@ comes nearest the planned 26,000 cells and is used. Its direct taps sit at
 offsets -1 and 0, like the cross taps. A tap set is 14(2D+4) = 112 bits,
 held in D+2 = 4 macros of 28 bits. Throughput does not depend on D.
 
+At D=2 the partition synthesizes to 25,900 cells, 1,403 of them flops. The
+top logic synthesizes to 21,183 cells with the same recipe, against the
+14,000 planned: it holds about 5,700 flops (link and output registers of
+256 and 1,024 bits, the window launch registers, the return capture and the
+20-entry FIFO), and the ABC-mapped logic around them is about 40% larger
+than a plain mapping (12,502 cells). The planned size of the top is
+therefore about 21,000 cells and of the whole block about 228,000.
+
+As placed, the partition core is 54.81 by 120.42 um and its outline 59.13 by
+124.74 um, at 54.07% utilization at start. The top is 310.6 by 312.7 um.
+
 Floorplan
 ---------
 

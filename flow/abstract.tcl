@@ -1,11 +1,11 @@
-# one corner per session: with both loaded, the fast view takes the slow
-# clock-to-output and hides hold misses at the top
 set corner $::env(ABSTRACT_CORNER)
 set cell $::env(ABSTRACT_CELL)
 set out $::env(ABSTRACT_DIR)
 file mkdir $out
 
-# the partition flow's libraries for the corner
+# the partition flow's libraries for one corner
+# with both corners loaded, the fast view takes the slow clock-to-output and
+# hides hold misses at the top, so each corner has a session of its own
 source $::env(ABSTRACT_SETTINGS)
 foreach lib $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]) {
   read_liberty $lib

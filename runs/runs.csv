@@ -2,3 +2,5 @@ run,level,netlist,stage_reached,cells,area_um2,utilization_pct,wns_ss_ps,tns_ss_
 preeq_d3_place_1,txs_preeq,D=3 32310 cells,detailed placement (failed supply check),,,,-438.2,-6436.5,42.1,12.6,,,preeq_supply_check.rst
 preeq_d3_place_2,txs_preeq,D=3 32310 cells,detailed placement,36840,4718,57.4,-5.0,-62.3,24.5,7.9,,,preeq_macro_halo.rst
 preeq_d2_place_3,txs_preeq,D=2 25900 cells,detailed placement,32070,3953,59.9,-20.2,-204.1,24.6,7.3,0 (trial global route),,preeq_placed.rst
+shaper_place_1,txs_shaper,21183 cells and 8 partition views,detailed placement (repair_design only),25150,3751,65.4,-403.0,-56596.8,13.1,1.8,,,shaper_placed.rst
+shaper_place_2,txs_shaper,21183 cells and 8 partition views,detailed placement (no scan_en tree),25150,3751,65.4,-31.2,-672.8,13.1,1.8,,,shaper_placed.rst

@@ -30,12 +30,12 @@ reason = "scan flops are swapped in and stitched on the placed database"
 
 # first partition budget: the top keeps 650 ps of each port path
 [[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "*"
 input_ns = [0.05, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = "clk"
-driver = "BUFx4_ASAP7_75t_R"

@@ -42,10 +42,10 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
 
 [[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = "clk"
-driver = "BUFx4_ASAP7_75t_R"

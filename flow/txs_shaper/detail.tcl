@@ -11,28 +11,31 @@ foreach pattern $::env(SHAPER_DONT_USE) {
 # buffers from repair_design belong to no group, and the detailed placer would
 # otherwise push a port buffer out of the strip and across a partition; port
 # buffers stand on the die edge, so the box is taken 1 um wider
-set reach [ord::microns_to_dbu 1.0]
-set joined 0
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set group [lindex [$region getGroups] 0]
-  foreach inst [$block getInsts] {
-    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if { $x >= [$box xMin] - $reach && $x < [$box xMax] + $reach
-         && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach } {
-      $group addInst $inst
-      incr joined
+proc join_fences { block } {
+  set reach [ord::microns_to_dbu 1.0]
+  set joined 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { $x >= [$box xMin] - $reach && $x < [$box xMax] + $reach
+           && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach } {
+        $group addInst $inst
+        incr joined
+      }
     }
   }
+  puts "detail: $joined repair cells joined the strip fences"
 }
-puts "detail: $joined repair cells joined the strip fences"
 
 # legalization
 # repair_design drops wire buffers on the straight line between spine and
 # strip, over the partitions, so the search reaches past half a partition
+join_fences $block
 detailed_placement -max_displacement {40 70}
 
 # slew after legalization
@@ -43,10 +46,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+join_fences $block
 detailed_placement -max_displacement {40 70}
 optimize_mirroring
 check_placement -verbose
 global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # size
 set core [$block getCoreArea]
