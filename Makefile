@@ -124,8 +124,8 @@ bench:
 bench-preeq:
 	signoff run signoff/txs_preeq.toml --only lock,design,bench --out build/signoff/bench_txs_preeq
 
-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j 3 --out build/signoff/function_$*
+function-txs_shaper function-txs_preeq:
+	signoff run signoff/$(@:function-%=%).toml --only $(SIGNOFF_FUNCTION) -j 3 --out build/signoff/$@
 
 # early sign-off of constraints and taps
 # The top's netlist needs only the partition's abstract in CI, so its view

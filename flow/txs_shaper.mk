@@ -60,7 +60,8 @@ $(SHAPER)/1_synth.inputs: $(SHAPER_ABSTRACT)/txs_preeq.lef $(SHAPER_ABSTRACT)/tx
 
 $(SHAPER)/1_synth.v: $(SHAPER)/1_synth.inputs
 	$(SHAPER_ORFS) clean_synth
-	$(SHAPER_ORFS) do-yosys-canonicalize do-yosys
+	$(SHAPER_ORFS) do-yosys-canonicalize
+	$(SHAPER_ORFS) do-yosys
 	cp $(SHAPER)/orfs/results/asap7/txs_shaper/base/1_2_yosys.v $@
 
 # own stages
