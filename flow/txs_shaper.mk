@@ -100,13 +100,15 @@ $(SHAPER)/reports/timing_%.txt: $(SHAPER)/reports/timing_%.inputs
 	$(SHAPER_ENV) SHAPER_CORNER=$* $(SHAPER_OPENROAD) $(SHAPER_FLOW)/timing.tcl 2>&1 | tee $(SHAPER)/log/timing_$*.log
 
 # global route for overflow
+# the heat map that sorts the usage needs the GUI, which runs off screen
 shaper-congestion: $(SHAPER)/3_4_route.odb
 
 $(SHAPER)/3_4_route.inputs: $(SHAPER)/3_3_place.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER_FLOW)/congestion.tcl
 
 $(SHAPER)/3_4_route.odb: $(SHAPER)/3_4_route.inputs
-	$(SHAPER_ENV) $(SHAPER_OPENROAD) $(SHAPER_FLOW)/congestion.tcl 2>&1 | tee $(SHAPER)/log/3_4_route.log
+	$(SHAPER_ENV) QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/congestion.tcl \
+	2>&1 | tee $(SHAPER)/log/3_4_route.log
 
 # picture
 shaper-image: $(SHAPER)/3_3_place.odb

@@ -45,7 +45,11 @@ reason = "scan flops are swapped in and stitched on the placed database"
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
+# scan ports, and every port in shift mode, within the tightest of the
+# specification's figures
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
