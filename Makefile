@@ -129,16 +129,18 @@ function-txs_shaper function-txs_preeq:
 
 # early sign-off of constraints and taps
 # The top's netlist needs only the partition's abstract in CI, so its view
-# comes from the partition after global placement there.
+# comes from the partition after global placement there, in a folder of its
+# own.
 .PHONY: early-txs_preeq early-txs_shaper
 early-txs_preeq: $(PREEQ)/3_2_scan_chains.odb
 	signoff run signoff/txs_preeq.toml --early $< -j 2 --out build/signoff/early_txs_preeq
 
-early-txs_shaper:
-	$(MAKE) shaper-synth SHAPER_PARTITION_DB=$(SHAPER_EARLY_PARTITION_DB)
-	signoff run signoff/txs_shaper.toml --early $(SHAPER)/1_synth.v -j 2 --out build/signoff/early_txs_shaper
-
+SHAPER_EARLY = build/txs_shaper_early
 SHAPER_EARLY_PARTITION_DB ?= $(PREEQ)/3_2_scan_chains.odb
+
+early-txs_shaper:
+	$(MAKE) shaper-synth SHAPER=$(SHAPER_EARLY) SHAPER_PARTITION_DB=$(SHAPER_EARLY_PARTITION_DB)
+	signoff run signoff/txs_shaper.toml --early $(SHAPER_EARLY)/1_synth.v -j 2 --out build/signoff/early_txs_shaper
 
 # continuous integration
 .PHONY: ci ci-layout

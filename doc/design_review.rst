@@ -105,7 +105,11 @@ the plan, in which nothing was run.
      - medium
      - Bands of 24 um beside the 12 um channel, 60 um in all, 10% spare at
        D=4.
-     - the top's global-route overflow and congestion map; not yet run
+     - the top's global-route overflow and congestion map; fails in run
+       ``shaper_place_3``: the router puts the east-west traffic in the
+       11.3 um channel between the rows (72.7% mean use, 362 gcells over
+       capacity, total overflow 72,104) while the bands carry 21%, because
+       the spine logic clusters at mid-height. Open.
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core

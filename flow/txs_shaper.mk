@@ -32,7 +32,7 @@ shaper: shaper-place shaper-congestion
 # abstract, one corner a session
 shaper-abstract: $(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_ABSTRACT)/txs_preeq_FF.lib
 
-$(SHAPER_ABSTRACT)/abstract.inputs: FORCE
+$(SHAPER_ABSTRACT)/abstract.inputs: $(SHAPER_PARTITION_DB) FORCE
 	@$(SHAPER_STAMP) $@ $(SHAPER_PARTITION_DB) $(SHAPER_PARTITION_SETTINGS) $(SHAPER_PARTITION_SDC) flow/abstract.tcl \
 		<(echo latency $(SHAPER_PARTITION_LATENCY))
 
@@ -91,9 +91,10 @@ $(eval $(call shaper_stage,3_3_place,$(SHAPER)/3_2_repair.odb,$(SHAPER_FLOW)/det
 shaper-floorplan: $(SHAPER)/2_3_scan.odb
 
 # placement and its timing, estimates against the placed partition's views
+.PRECIOUS: $(SHAPER)/reports/timing_%.inputs
 shaper-place: $(SHAPER)/reports/timing_SS.txt $(SHAPER)/reports/timing_FF.txt
 
-$(SHAPER)/reports/timing_%.inputs: $(SHAPER)/3_3_place.odb FORCE
+$(SHAPER)/reports/timing_%.inputs: $(SHAPER)/3_3_place.odb $(SHAPER_ABSTRACT)/txs_preeq_%.lib FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER_FLOW)/timing.tcl $(SHAPER_FLOW)/views.tcl $(SHAPER_ABSTRACT)/txs_preeq_$*.lib $(SHAPER_SDC)
 
 $(SHAPER)/reports/timing_%.txt: $(SHAPER)/reports/timing_%.inputs

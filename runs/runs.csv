@@ -4,3 +4,4 @@ preeq_d3_place_2,txs_preeq,D=3 32310 cells,detailed placement,36840,4718,57.4,-5
 preeq_d2_place_3,txs_preeq,D=2 25900 cells,detailed placement,32070,3953,59.9,-20.2,-204.1,24.6,7.3,0 (trial global route),,preeq_placed.rst
 shaper_place_1,txs_shaper,21183 cells and 8 partition views,detailed placement (repair_design only),25150,3751,65.4,-403.0,-56596.8,13.1,1.8,,,shaper_placed.rst
 shaper_place_2,txs_shaper,21183 cells and 8 partition views,detailed placement (no scan_en tree),25150,3751,65.4,-31.2,-672.8,13.1,1.8,,,shaper_placed.rst
+shaper_place_3,txs_shaper,21183 cells and 8 partition views,detailed placement and global route,25730,3847,65.5,-31.8,-671.7,13.3,1.9,72104 (CUGR; row channel 362 gcells over),,shaper_placed.rst

@@ -58,7 +58,9 @@ buffers that ``repair_design`` had put on the straight line from the spine to
 a far partition, over the near partition, and that legalization moved into a
 channel (up to 48 um). A second ``repair_design`` after legalization, with a
 20% slew and capacitance margin, and a second legalization cleared them
-(``shaper_place_3``).
+(``shaper_place_3``). Repair buffers that fall in a strip join its fence
+before each legalization, since they belong to no group and would otherwise
+be pushed out of the strip.
 
 ======================= ============ ============ ============ ============
 figure                  place_1      place_2      place_3      unit
@@ -67,9 +69,9 @@ top cells (no taps)     25,150       25,150       25,730
 top cell area           3,751        3,751        3,847        um2
 setup WNS, SS           -403.0       -31.2        -31.8        ps
 setup TNS, SS           -56,597      -673         -672         ps
-hold WNS, SS            13.1         13.1         13.1         ps
+hold WNS, SS            13.1         13.1         13.3         ps
 setup WNS, FF           175.4        175.4        175.4        ps
-hold WNS, FF            1.8          1.8          1.8          ps
+hold WNS, FF            1.8          1.8          1.9          ps
 slew violations, SS     4,830        4,830        8
 ======================= ============ ============ ============ ============
 
@@ -78,10 +80,10 @@ the core outside the partitions. Taps and end caps are 4,098 cells.
 
 Placed timing of ``shaper_place_3``::
 
-  timing: SS setup WNS -31.8 ps TNS -671.7 ps, hold WNS 13.1 ps TNS 0.0 ps (estimate)
+  timing: SS setup WNS -31.8 ps TNS -671.7 ps, hold WNS 13.3 ps TNS 0.0 ps (estimate)
   timing: SS paths into the partitions, setup 217.8 ps, hold 414.5 ps
   timing: SS paths out of the partitions, setup 340.3 ps, hold 96.3 ps
-  timing: FF setup WNS 175.4 ps TNS 0.0 ps, hold WNS 1.8 ps TNS 0.0 ps (estimate)
+  timing: FF setup WNS 175.4 ps TNS 0.0 ps, hold WNS 1.9 ps TNS 0.0 ps (estimate)
   timing: FF paths into the partitions, setup 300.2 ps, hold 195.0 ps
   timing: FF paths out of the partitions, setup 362.9 ps, hold 39.2 ps
 
@@ -94,7 +96,38 @@ view, because the partition's scan enable has no tree yet.
 Congestion
 ----------
 
-CONGESTION
+FastRoute, with M2 to M7 at an adjustment of 0.25, ended with a total
+overflow of 147,715 after 5 rip-up rounds, 85% of it in gcells over the
+partitions: pattern routes that cross a partition on blocked layers and had
+not yet been moved. Its rounds then took 1 to 7 minutes each, and the run was
+stopped after 20 of 50 rounds, 90 minutes in. The check now uses CUGR, which
+ends in 43 s::
+
+  Stage 3: Maze routing on sparsified graph.
+  Nets with overflow: 12539.
+  Total wire overflow:   72104
+
+The routing usage of each 0.57 um gcell, sorted by part of the floorplan by
+the gcell's centre:
+
+================ ======= ========== ========== ========== ==============
+part             gcells  mean usage 90th       max        over 100%
+================ ======= ========== ========== ========== ==============
+row channel      10,560  72.7%      92.6%      127.5%     362
+column channels  20,586  41.3%      61.1%      121.0%     11
+strips           8,768   35.3%      68.2%      105.2%     4
+spine            29,346  31.8%      50.0%      94.6%      0
+bands            47,520  21.1%      44.4%      94.0%      0
+partitions       181,332 4.1%       9.5%       156.2%     41
+================ ======= ========== ========== ========== ==============
+
+The corridors were sized on the assumption that east-west traffic is shared
+between the 12 um row channel and the two 24 um bands. As placed, the spine
+logic gathers at mid-height and the router takes the row channel, which is
+the shortest way to the far partitions and to the east strip. The channel,
+11.34 um as built, is over capacity while the bands carry a fifth of theirs.
+The 41 gcells over 100% that are counted with the partitions all lie within
+3 um of a partition edge.
 
 Not run
 -------

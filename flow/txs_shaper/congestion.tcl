@@ -4,20 +4,18 @@ set block [ord::get_db_block]
 
 # global route
 # signals may use M2 to M7; M8 and M9 carry only the mesh. FastRoute's
-# rip-up took over 3 minutes a round here and still had overflow after 20
+# rip-up took up to 7 minutes a round here and still had overflow after 20
 # rounds, so the check uses CUGR, which ends in under a minute
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -use_cugr -allow_congestion -verbose
 
 # usage by part of the floorplan
-# the heat map gives each gcell's routing usage; gcells are sorted by their
+# the heat map gives each gcell's routing usage, and gcells are sorted by their
 # centre into partitions, strips, bands, the row channel, the spine and the
 # column channels
 set reports $build/reports
 file mkdir $reports
-gui::set_heatmap Routing GridX 5
-gui::set_heatmap Routing GridY 5
 gui::dump_heatmap Routing $reports/congestion.csv
 
 proc microns { value } {

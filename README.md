@@ -27,12 +27,13 @@ estimates.
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
 | partition output to scale | at most 8 cycles | 4 (edges 8 to 12, by design) | not measured yet |
 | partition cells | about 26,000 | 25,900 synthesized, 32,070 placed | `preeq_d2_place_3` |
-| top cells | about 14,000 (plan) | 21,183 synthesized, 25,150 placed (planned size corrected to about 21,000) | `shaper_place_2` |
+| top cells | about 14,000 (plan) | 21,183 synthesized, 25,730 placed (planned size corrected to about 21,000) | `shaper_place_3` |
 | setup at SS, partition placed | WNS no worse than -50 ps this round | -20.2 ps (ideal clock) | `preeq_d2_place_3` |
 | hold at FF, partition placed | 0 | +7.3 ps (ideal clock) | `preeq_d2_place_3` |
-| setup at SS, top placed | WNS no worse than -50 ps this round | -31.2 ps (ideal clock, partition view from placement) | `shaper_place_2` |
+| setup at SS, top placed | WNS no worse than -50 ps this round | -31.8 ps (ideal clock, partition view from placement); FF hold +1.9 ps | `shaper_place_3` |
 | partition utilization at start | 54% | 54.07% | `preeq_d2_place_3` |
 | SLVT share | at most 28% | 3.2% (partition, placed) | `preeq_d2_place_3` |
+| top global route | no overflow | overflow 72,104, in the channel between the rows (open) | `shaper_place_3` |
 | clock insertion, skew | 595 ps, 100 ps | not measured (no tree) | |
 | static IR drop | 3% (0.8% + 2.2%) | not measured | |
 | flat timing, port slack table | second budget | not run | |
@@ -47,7 +48,9 @@ its reference model (twelve runs, all passing), constraints for both levels
 and modes, the partition flow through detailed placement, and the top flow
 through detailed placement.
 
-Open: clock trees, routing, GDS, hand-off views from a routed partition, the
+Open: the top's east-west wiring, which the router crowds into the channel
+between the rows instead of the north and south bands (see the review table,
+R10); clock trees, routing, GDS, hand-off views from a routed partition, the
 whole sign-off run, flat timing and the second budget, and the own scripts
 for insertion and skew, IR drop sum, scan shift and the four-state run.
 No whole sign-off run has been made yet, so signoff/pending lists only that
