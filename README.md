@@ -16,7 +16,9 @@ clock tree, routing, GDS or whole sign-off run exists yet.
 
 ## Targets and results
 
-Figures come from commit COMMIT and the runs named; runs/ has the records.
+Figures come from the runs named, on the RTL and partition flow of commit
+5100633, which later commits leave unchanged; runs/ has the records. `make
+ci` passed on a clean clone of commit bd3b6ce in 10 min 19 s.
 Figures through the tap macros use their typical-only view, and the top's
 timing uses a view of the placed (not routed) partition, so both are
 estimates.
