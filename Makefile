@@ -80,6 +80,57 @@ $(PREEQ)/report/3_timing.rpt: $(PREEQ)/report/3_timing.inputs
 	$(OPENROAD) $(PREEQ_FLOW)/timing_report.tcl 2>&1 | tee $(PREEQ)/log/3_timing.log
 	mv $@.tmp $@
 
+# clock tree, routing and GDS
+# The stock flow's stages take over from the own stages' placed database.
+# Each stage copies its input into the stock results folder and its output
+# back, so that make sees one database per stage.
+PREEQ_ROUTE_CONFIG = $(PREEQ_FLOW)/route.mk
+PREEQ_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PREEQ_ROUTE_CONFIG) WORK_HOME=$(PREEQ) FLOW_VARIANT=base \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PREEQ_DONT_USE)"
+PREEQ_ROUTE_INPUTS = $(PREEQ_ROUTE_CONFIG) $(PREEQ_CONFIG) constraints/txs_preeq_flow.sdc $(PREEQ_SDC)
+
+.PHONY: preeq-cts preeq-route preeq-final preeq-gds preeq-views
+preeq-cts: $(PREEQ)/4_cts.odb
+preeq-route: $(PREEQ)/5_route.odb
+preeq-final: $(PREEQ)/6_final.odb
+preeq-gds: $(PREEQ)/6_final.gds
+
+$(PREEQ)/4_cts.inputs: $(PREEQ)/3_4_detail_place.odb FORCE
+	@$(STAMP) $@ $< $(PREEQ_ROUTE_INPUTS) $(PREEQ_FLOW)/cts_setup.tcl $(PREEQ_FLOW)/cts_repair.tcl
+
+$(PREEQ)/4_cts.odb: $(PREEQ)/4_cts.inputs
+	@mkdir -p $(PREEQ_ORFS_RESULTS)
+	cp $(PREEQ)/3_4_detail_place.odb $(PREEQ_ORFS_RESULTS)/3_place.odb
+	cp constraints/txs_preeq_flow.sdc $(PREEQ_ORFS_RESULTS)/3_place.sdc
+	$(PREEQ_ROUTE_ORFS) do-4_1_cts do-4_cts
+	cp $(PREEQ_ORFS_RESULTS)/4_cts.odb $@
+
+$(PREEQ)/5_route.inputs: $(PREEQ)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(PREEQ_ROUTE_INPUTS)
+
+$(PREEQ)/5_route.odb: $(PREEQ)/5_route.inputs
+	$(PREEQ_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PREEQ_ORFS_RESULTS)/5_route.odb $@
+
+$(PREEQ)/6_final.inputs: $(PREEQ)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(PREEQ_ROUTE_INPUTS)
+
+$(PREEQ)/6_final.odb: $(PREEQ)/6_final.inputs
+	$(PREEQ_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(PREEQ_ORFS_RESULTS)/6_final.v $(PREEQ)/6_final.v
+	cp $(PREEQ_ORFS_RESULTS)/6_final.sdc $(PREEQ)/6_final.sdc
+	cp $(PREEQ_ORFS_RESULTS)/6_final.spef $(PREEQ)/6_final.spef
+	cp $(PREEQ_ORFS_RESULTS)/6_final.odb $@
+
+# hand-off views, one corner a session (the rule is the top's)
+.PHONY: preeq-views
+preeq-views: $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_FF.lib $(PREEQ)/views/txs_preeq.lef
+
+$(PREEQ)/6_final.gds: $(PREEQ)/6_final.odb
+	$(PREEQ_ROUTE_ORFS) do-gds
+	cp $(PREEQ_ORFS_RESULTS)/6_final.gds $@
+
 # floorplan and scan targets
 # CI checks the database after global placement and chain stitching, which
 # no later stage changes in these respects.
@@ -112,6 +163,11 @@ preeq-image: $(PREEQ)/3_4_detail_place.odb
 # top txs_shaper
 
 include flow/txs_shaper.mk
+
+# own checks of the plan's targets
+
+include flow/checks_layout.mk
+include flow/checks_timing.mk
 
 # sign-off checks of the function
 # Each run gets its own folder, since a run empties it first.

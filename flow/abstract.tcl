@@ -37,28 +37,43 @@ puts "abstract: $dropped set_driving_cell lines left out of $sdc"
 read_sdc $sdc
 
 # parasitics
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set placed 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced] } {
-    set placed 1
-    break
-  }
-}
-if { $placed } {
-  estimate_parasitics -placement
+# a routed database brings its extracted parasitics and a built tree, whose
+# latency the view then carries
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set latency [mean_clock_arrival clk]
+  puts [format "abstract: clock latency at %s, pin to the mean register, %.1f ps" $corner $latency]
+  set record [open [file join $out ${cell}_latency_$corner.txt] w]
+  puts $record [format "%.1f" $latency]
+  close $record
 } else {
-  puts "abstract: no placed cells, view without wire parasitics"
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set placed 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced] } {
+      set placed 1
+      break
+    }
+  }
+  if { $placed } {
+    estimate_parasitics -placement
+  } else {
+    puts "abstract: no placed cells, view without wire parasitics"
+  }
+
+  # before the partition has a clock tree, the planned pin-to-register
+  # latency stands in for it, so the view carries a latency as a routed one
+  # will
+  set_clock_latency -source 0 [all_clocks]
+  if { [info exists ::env(ABSTRACT_CLOCK_LATENCY)] && $::env(ABSTRACT_CLOCK_LATENCY) ne "" } {
+    set_clock_latency $::env(ABSTRACT_CLOCK_LATENCY) [all_clocks]
+    puts "abstract: ideal clock latency $::env(ABSTRACT_CLOCK_LATENCY) ps"
+  }
 }
 
 # timing view
-# before the partition has a clock tree, the planned pin-to-register latency
-# stands in for it, so the view carries a latency as a routed one will
-set_clock_latency -source 0 [all_clocks]
-if { [info exists ::env(ABSTRACT_CLOCK_LATENCY)] && $::env(ABSTRACT_CLOCK_LATENCY) ne "" } {
-  set_clock_latency $::env(ABSTRACT_CLOCK_LATENCY) [all_clocks]
-  puts "abstract: ideal clock latency $::env(ABSTRACT_CLOCK_LATENCY) ps"
-}
 write_timing_model -library_name ${cell}_[string tolower $corner] -cell_name $cell \
   [file join $out ${cell}_$corner.lib]
 

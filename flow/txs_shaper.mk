@@ -3,19 +3,22 @@
 SHAPER = build/txs_shaper
 SHAPER_FLOW = flow/txs_shaper
 SHAPER_CONFIG = $(SHAPER_FLOW)/config.mk
-SHAPER_ABSTRACT = $(SHAPER)/abstract
 SHAPER_OPENROAD = openroad -threads 4 -no_splash -exit
 SHAPER_STAMP = flow/stamp.sh
 SHAPER_SDC = constraints/txs_shaper_func.sdc constraints/txs_budget.tcl
 
 # partition views
-# The view comes from the placed partition until it is routed. Its clock then
-# has no tree, and the budget's planned latency stands in for it; clear
-# SHAPER_PARTITION_LATENCY once the view comes from a routed database.
-SHAPER_PARTITION_DB ?= build/txs_preeq/3_4_detail_place.odb
+# The views come from the routed partition, with its extracted parasitics and
+# its built tree. Before routing, the placed partition serves, and the
+# budget's planned latency stands in for its tree. The routed views are the
+# partition's hand-off views and live with it.
+SHAPER_PARTITION_DB ?= build/txs_preeq/6_final.odb
+SHAPER_PARTITION_ROUTED = $(findstring 6_final,$(SHAPER_PARTITION_DB))
+SHAPER_PARTITION_SPEF = $(if $(SHAPER_PARTITION_ROUTED),$(basename $(SHAPER_PARTITION_DB)).spef)
 SHAPER_PARTITION_SETTINGS = build/txs_preeq/settings.tcl
 SHAPER_PARTITION_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl
-SHAPER_PARTITION_LATENCY ?= $(shell sed -n 's/^set preeq_clock_latency *\([0-9.]*\).*/\1/p' constraints/txs_budget.tcl)
+SHAPER_PARTITION_LATENCY = $(if $(SHAPER_PARTITION_ROUTED),,$(shell sed -n 's/^set preeq_clock_latency *\([0-9.]*\).*/\1/p' constraints/txs_budget.tcl))
+SHAPER_ABSTRACT ?= $(if $(SHAPER_PARTITION_ROUTED),build/txs_preeq/views,$(SHAPER)/abstract)
 
 # the partition flow's cell choices
 SHAPER_VT = RVT LVT SLVT
@@ -33,14 +36,15 @@ shaper: shaper-place shaper-congestion
 shaper-abstract: $(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_ABSTRACT)/txs_preeq_FF.lib
 
 $(SHAPER_ABSTRACT)/abstract.inputs: $(SHAPER_PARTITION_DB) FORCE
-	@$(SHAPER_STAMP) $@ $(SHAPER_PARTITION_DB) $(SHAPER_PARTITION_SETTINGS) $(SHAPER_PARTITION_SDC) flow/abstract.tcl \
-		<(echo latency $(SHAPER_PARTITION_LATENCY))
+	@$(SHAPER_STAMP) $@ $(SHAPER_PARTITION_DB) $(SHAPER_PARTITION_SPEF) $(SHAPER_PARTITION_SETTINGS) \
+		$(SHAPER_PARTITION_SDC) flow/abstract.tcl <(echo latency $(SHAPER_PARTITION_LATENCY))
 
 $(SHAPER_ABSTRACT)/txs_preeq_%.lib: $(SHAPER_ABSTRACT)/abstract.inputs
 	@mkdir -p $(SHAPER)/log
 	ABSTRACT_ODB=$(SHAPER_PARTITION_DB) ABSTRACT_SETTINGS=$(SHAPER_PARTITION_SETTINGS) \
 	ABSTRACT_SDC=$(firstword $(SHAPER_PARTITION_SDC)) ABSTRACT_CELL=txs_preeq ABSTRACT_CORNER=$* \
 	ABSTRACT_DIR=$(SHAPER_ABSTRACT) ABSTRACT_CLOCK_LATENCY=$(SHAPER_PARTITION_LATENCY) \
+	ABSTRACT_SPEF=$(SHAPER_PARTITION_SPEF) \
 	ABSTRACT_LEF=$(if $(filter SS,$*),$(SHAPER_ABSTRACT)/txs_preeq.lef) \
 	$(SHAPER_OPENROAD) flow/abstract.tcl 2>&1 | tee $(SHAPER)/log/abstract_$*.log
 
@@ -116,3 +120,60 @@ shaper-image: $(SHAPER)/3_3_place.odb
 	@mkdir -p doc/images
 	$(SHAPER_ENV) IMAGE=doc/images/txs_shaper_placed.png QT_QPA_PLATFORM=offscreen \
 	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
+
+# clock tree, routing and GDS
+# The stock flow's stages take over from the placed database, as for the
+# partition.
+SHAPER_ORFS_RESULTS = $(SHAPER)/orfs/results/asap7/txs_shaper/base
+SHAPER_ROUTE_CONFIG = $(SHAPER_FLOW)/route.mk
+SHAPER_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(SHAPER_ROUTE_CONFIG) WORK_HOME=$(SHAPER)/orfs FLOW_VARIANT=base \
+	SHAPER_ABSTRACT_DIR=$(SHAPER_ABSTRACT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SHAPER_DONT_USE)"
+SHAPER_ROUTE_INPUTS = $(SHAPER_ROUTE_CONFIG) $(SHAPER_CONFIG) constraints/txs_shaper_flow.sdc $(SHAPER_SDC) \
+	$(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_ABSTRACT)/txs_preeq_FF.lib $(SHAPER_ABSTRACT)/txs_preeq.lef
+
+.PHONY: shaper-cts shaper-route shaper-final shaper-gds
+shaper-cts: $(SHAPER)/4_cts.odb
+shaper-route: $(SHAPER)/5_route.odb
+shaper-final: $(SHAPER)/6_final.odb
+shaper-gds: $(SHAPER)/6_final.gds
+
+$(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/cts_repair.tcl \
+		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt
+
+$(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
+	@mkdir -p $(SHAPER_ORFS_RESULTS)
+	cp $(SHAPER)/3_3_place.odb $(SHAPER_ORFS_RESULTS)/3_place.odb
+	cp constraints/txs_shaper_flow.sdc $(SHAPER_ORFS_RESULTS)/3_place.sdc
+	$(SHAPER_ROUTE_ORFS) do-4_1_cts do-4_cts
+	cp $(SHAPER_ORFS_RESULTS)/4_cts.odb $@
+
+$(SHAPER)/5_route.inputs: $(SHAPER)/4_cts.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS)
+
+$(SHAPER)/5_route.odb: $(SHAPER)/5_route.inputs
+	$(SHAPER_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SHAPER_ORFS_RESULTS)/5_route.odb $@
+
+$(SHAPER)/6_final.inputs: $(SHAPER)/5_route.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl
+
+$(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
+	$(SHAPER_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
+	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
+	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef
+	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $@
+
+$(SHAPER)/6_final.gds: $(SHAPER)/6_final.odb build/txs_preeq/6_final.gds
+	$(SHAPER_ROUTE_ORFS) do-gds
+	cp $(SHAPER_ORFS_RESULTS)/6_final.gds $@
+
+# bump sources for sign-off
+# The generated lines must equal those in the sign-off configuration.
+.PHONY: shaper-bumps
+shaper-bumps: $(SHAPER)/2_2_power.odb
+	BUMPS_DB=$< BUMPS_OUT=$(SHAPER)/bumps.toml $(SHAPER_OPENROAD) $(SHAPER_FLOW)/bumps.tcl
+	sed -n '/^sources\./,/^\]/p' signoff/txs_shaper.toml | diff - $(SHAPER)/bumps.toml
+	@echo "shaper-bumps: the sign-off configuration holds the grid's bump sources"

@@ -1,0 +1,22 @@
+include flow/txs_preeq/config.mk
+
+# clock tree
+# Timing repair runs in the hook after the tree, once the SDC has been read
+# again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/txs_preeq/cts_setup.tcl
+export POST_CTS_TCL = flow/txs_preeq/cts_repair.tcl
+export TXS_FLOW_SDC = constraints/txs_preeq_flow.sdc
+# Large buffers and clusters of 30 within 60 um keep the tree at five levels,
+# 216 ps from the driver at SS, where the stock choice gave 251.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 12
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export SKIP_REPORT_METRICS = 1
