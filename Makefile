@@ -168,6 +168,7 @@ include flow/txs_shaper.mk
 
 include flow/checks_layout.mk
 include flow/checks_timing.mk
+include flow/checks_sim.mk
 
 # sign-off checks of the function
 # Each run gets its own folder, since a run empties it first.
