@@ -132,8 +132,9 @@ SHAPER_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SHAPER_ROUTE_INPUTS = $(SHAPER_ROUTE_CONFIG) $(SHAPER_CONFIG) constraints/txs_shaper_flow.sdc $(SHAPER_SDC) \
 	$(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_ABSTRACT)/txs_preeq_FF.lib $(SHAPER_ABSTRACT)/txs_preeq.lef
 
-.PHONY: shaper-cts shaper-route shaper-final shaper-gds
+.PHONY: shaper-cts shaper-grt shaper-route shaper-final shaper-gds
 shaper-cts: $(SHAPER)/4_cts.odb
+shaper-grt: $(SHAPER)/5_1_grt.odb
 shaper-route: $(SHAPER)/5_route.odb
 shaper-final: $(SHAPER)/6_final.odb
 shaper-gds: $(SHAPER)/6_final.gds
@@ -149,11 +150,20 @@ $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
 	$(SHAPER_ROUTE_ORFS) do-4_1_cts do-4_cts
 	cp $(SHAPER_ORFS_RESULTS)/4_cts.odb $@
 
-$(SHAPER)/5_route.inputs: $(SHAPER)/4_cts.odb FORCE
+# Global routing may end with overflow, which the run's log and congestion
+# report show before detailed routing starts from it.
+$(SHAPER)/5_1_grt.inputs: $(SHAPER)/4_cts.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/fastroute.tcl
+
+$(SHAPER)/5_1_grt.odb: $(SHAPER)/5_1_grt.inputs
+	$(SHAPER_ROUTE_ORFS) do-5_1_grt
+	cp $(SHAPER_ORFS_RESULTS)/5_1_grt.odb $@
+
+$(SHAPER)/5_route.inputs: $(SHAPER)/5_1_grt.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS)
 
 $(SHAPER)/5_route.odb: $(SHAPER)/5_route.inputs
-	$(SHAPER_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SHAPER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SHAPER_ORFS_RESULTS)/5_route.odb $@
 
 $(SHAPER)/6_final.inputs: $(SHAPER)/5_route.odb FORCE

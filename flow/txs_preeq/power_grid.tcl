@@ -19,11 +19,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # tap macros
 # Their supply pins are M4 rails, so M5 straps cross each macro and join the
-# M6 straps above.
+# M6 straps above. A macro is 6 um tall and meets one M6 strap of each net,
+# so the straps are wide and close: at 0.12 um every 2.16 um the macros
+# dropped 7.3 mV, against 1.6 mV in the logic.
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name macros -macro -cells fakeram7_64x28 -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.096 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

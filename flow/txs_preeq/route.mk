@@ -7,11 +7,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/txs_preeq/cts_setup.tcl
 export POST_CTS_TCL = flow/txs_preeq/cts_repair.tcl
 export TXS_FLOW_SDC = constraints/txs_preeq_flow.sdc
-# Large buffers and clusters of 30 within 60 um keep the tree at five levels,
-# 216 ps from the driver at SS, where the stock choice gave 251.
+# Large buffers keep the tree short (217 ps from the driver at SS, where the
+# stock choice gave 251), and leaves of 16 sinks within 30 um keep the clock
+# pins' slew at TT under 60 ps, which clusters of 30 within 60 um broke.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 12
 

@@ -7,28 +7,23 @@ foreach pattern $::env(SHAPER_DONT_USE) {
   set_dont_use [get_lib_cells -quiet $pattern]
 }
 
-# new cells inside a strip's reach join its fence
+# new cells inside a strip join its fence
 # buffers from repair_design belong to no group, and the detailed placer would
-# otherwise push a port buffer out of the strip and across a partition; the
-# reach is the box around the strip and its band corners, which also holds
-# the buffers that repair put over the far column on their way to the strip,
-# and it is taken 1 um wider for the port buffers on the die edge
+# otherwise push a port buffer out of the strip and across a partition; port
+# buffers stand on the die edge, so the box is taken 1 um wider
 proc join_fences { block } {
   set reach [ord::microns_to_dbu 1.0]
   set joined 0
   foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
     set group [lindex [$region getGroups] 0]
-    set boxes [$region getBoundaries]
-    set x_min [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-    set y_min [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-    set x_max [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-    set y_max [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
     foreach inst [$block getInsts] {
       if { [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed] } {
         continue
       }
       lassign [$inst getLocation] x y
-      if { $x >= $x_min - $reach && $x < $x_max + $reach && $y >= $y_min - $reach && $y < $y_max + $reach } {
+      if { $x >= [$box xMin] - $reach && $x < [$box xMax] + $reach
+           && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach } {
         $group addInst $inst
         incr joined
       }

@@ -175,35 +175,13 @@ foreach port [get_ports {scan_in* scan_out*}] {
   }
   lappend ${side}_scan [get_name $port]
 }
-# The row channel is the only east-west path between the rows besides the
-# bands, and 12 um carry about half of the wires that cross a far column. The
-# link and sample pins therefore stand beside the bands, so that their wires
-# run in the bands and leave the row channel to the far partitions' pins.
-set south_band [list [ord::dbu_to_microns [$core yMin]] [lindex $lower 1]]
-set north_band [list [lindex $far_west 3] [ord::dbu_to_microns [$core yMax]]]
-proc band_region { side band } {
-  lassign $band low high
-  return $side:[expr {$low + 1.0}]-[expr {$high - 1.0}]
-}
-set link_south [concat [port_names enc_valid] [port_names enc_type] [port_names fmt_req_*]]
-set link_north {}
-for { set bit 0 } { $bit < 256 } { incr bit } {
-  lappend link_[expr {$bit % 2 ? "north" : "south"}] "enc_data\[$bit\]"
-}
-set samples_north [port_names smp_valid]
-set samples_south [port_names smp_frame]
-for { set bit 0 } { $bit < 1024 } { incr bit } {
-  lappend samples_[expr {$bit < 512 ? "north" : "south"}] "smp_data\[$bit\]"
-}
-set_io_pin_constraint -pin_names $link_south -region [band_region left $south_band]
-set_io_pin_constraint -pin_names $link_north -region [band_region left $north_band]
-set_io_pin_constraint -pin_names $samples_north -region [band_region right $north_band]
-set_io_pin_constraint -pin_names $samples_south -region [band_region right $south_band]
+set_io_pin_constraint -pin_names [concat [port_names enc_*] [port_names fmt_req_*]] -region left:*
+set_io_pin_constraint -pin_names [port_names smp_*] -region right:*
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
   -region bottom:[expr {$spine_middle - 2.0}]-[expr {$spine_middle + 2.0}]
 set_io_pin_constraint -pin_names $south_scan -region bottom:[expr {$spine_west + 3.0}]-[expr {$spine_east - 3.0}]
 set_io_pin_constraint -pin_names $north_scan -region top:[expr {$spine_west + 3.0}]-[expr {$spine_east - 3.0}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0 -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0 -min_distance 0.2
 puts "floorplan: [llength $north_scan] scan ports north, [llength $south_scan] south"
 
 # keep-out and tap cells
@@ -212,47 +190,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # fences for the edge registers
-# the link and output registers stay in the strips and the band corners beside
-# their pins; every other cell stays out and lands in the spine, channels and
+# the strips are kept for the link and output registers, which join them at
+# placement; every other cell stays out and lands in the spine, channels and
 # bands
-set core_box [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
-lassign $core_box core_x_min core_y_min core_x_max core_y_max
-set south_top [expr {[lindex $lower 1] - $halo}]
-set north_bottom [expr {[lindex $far_west 3] + $halo}]
-set west_edge [expr {[lindex $far_west 0] - $halo}]
-set west_corner [lindex $far_west 2]
-set east_edge [expr {[lindex $far_east 2] + $halo}]
-set east_corner [lindex $far_east 0]
 set fences [dict create \
-  west_strip [list \
-    [list $core_x_min $core_y_min $west_edge $core_y_max] \
-    [list $core_x_min $core_y_min $west_corner $south_top] \
-    [list $core_x_min $north_bottom $west_corner $core_y_max]] \
-  east_strip [list \
-    [list $east_edge $core_y_min $core_x_max $core_y_max] \
-    [list $east_corner $core_y_min $core_x_max $south_top] \
-    [list $east_corner $north_bottom $core_x_max $core_y_max]]]
-dict for {name boxes} $fences {
+  west_strip [list [ord::dbu_to_microns [$core xMin]] [expr {[lindex $far_west 0] - $halo}]] \
+  east_strip [list [expr {[lindex $far_east 2] + $halo}] [ord::dbu_to_microns [$core xMax]]]]
+dict for {name span} $fences {
+  lassign $span x_min x_max
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
-  }
+  odb::dbBox_create $region [ord::microns_to_dbu $x_min] [$core yMin] [ord::microns_to_dbu $x_max] [$core yMax]
   odb::dbGroup_create $region $name
-  puts [format "floorplan: %s in %d boxes" $name [llength $boxes]]
-}
-
-# row channel
-# Placed logic in the row channel took most of its tracks in the first runs,
-# and the channel is the only east-west path between the rows, so it holds no
-# cells outside the spine.
-set row_bottom [expr {[lindex $lower 3] + $halo}]
-set row_top [expr {[lindex $far_west 1] - $halo}]
-foreach span [list [list $core_x_min [lindex $near_west 2]] [list [lindex $near_east 0] $core_x_max]] {
-  lassign $span x_min x_max
-  odb::dbBlockage_create $block {*}[lmap value [list $x_min $row_bottom $x_max $row_top] { ord::microns_to_dbu $value }]
-  puts [format "floorplan: row channel kept free from %.3f to %.3f um" $x_min $x_max]
+  puts [format "floorplan: %s from %.3f to %.3f um" $name $x_min $x_max]
 }
 
 write_db $build/2_1_floorplan.odb

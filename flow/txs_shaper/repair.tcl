@@ -3,15 +3,6 @@ read_db $build/3_1_global.odb
 read_sdc $::env(SHAPER_SDC)
 source $platform/setRC.tcl
 
-# row channel
-# its blockage kept the placed logic out; repair buffers may stand there,
-# since they land on the straight line across it and would otherwise move
-# past the partitions
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-
 foreach pattern $::env(SHAPER_DONT_USE) {
   set_dont_use [get_lib_cells -quiet $pattern]
 }
