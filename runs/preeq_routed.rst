@@ -62,3 +62,38 @@ The drop sits at the macros: their M4 rails meet one M6 strap of each net,
 through M5 straps 0.12 um wide every 2.16 um, and the logic dropped 1.6 mV at
 most. The next run takes leaves of 16 sinks within 30 um and M5 straps of
 0.312 um every 1.08 um over the macros.
+
+``preeq_route_2``
+-----------------
+
+The grid change moved the cells, so the run started again from the grid
+stage. Its figures, with ``preeq_route_1`` for comparison:
+
+=============================== ============== ==============
+figure                          route_1        route_2
+=============================== ============== ==============
+leaves                          30 in 60 um    16 in 30 um
+macro M5 straps                 0.12 / 2.16 um 0.312 / 1.08 um
+hold buffers after the tree     847            865
+placed cells                    32,213         32,255
+cell area                       3,712.7 um2    3,723.9 um2
+wire length                     95,316 um      95,745 um
+setup slack, func SS            +13.0 ps       +15.1 ps
+hold slack, func FF             +2.7 ps        +4.4 ps
+mean register arrival, SS       202.0 ps       199.8 ps
+clock skew                      43.4 ps        30.3 ps
+clock pin slew, TT              95.1 ps        56.9 ps
+drop VDD / VSS                  1.17 / 1.14 %  0.48 / 0.51 %
+power, workload at SS           26.08 mW       26.31 mW
+router and deck violations      0              0
+view latency, pin to mean, SS   174.6 ps       172.1 ps
+view latency, pin to mean, FF   102.0 ps       101.3 ps
+=============================== ============== ==============
+
+``signoff run --record`` gave ``SIGNOFF PASS txs_preeq: 27 passed``; the
+checks not applicable were frozen, antenna (no rules in the kit), rebuilt,
+levels, goals, faults and record (first row written to runs/signoff.csv).
+The deck ran on 36 of the die's 78 windows and counted 8,952 markers in 15
+rules that stock blocks break too, which it does not judge. The mean arrival
+of 199.8 ps counts the BUFx4 driver that the sign-off SDC puts on the clock
+port; the views, written without it, give 172.1 ps.

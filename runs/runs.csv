@@ -5,3 +5,5 @@ preeq_d2_place_3,txs_preeq,D=2 25900 cells,detailed placement,32070,3953,59.9,-2
 shaper_place_1,txs_shaper,21183 cells and 8 partition views,detailed placement (repair_design only),25150,3751,65.4,-403.0,-56596.8,13.1,1.8,,,shaper_placed.rst
 shaper_place_2,txs_shaper,21183 cells and 8 partition views,detailed placement (no scan_en tree),25150,3751,65.4,-31.2,-672.8,13.1,1.8,,,shaper_placed.rst
 shaper_place_3,txs_shaper,21183 cells and 8 partition views,detailed placement and global route,25730,3847,65.5,-31.8,-671.7,13.3,1.9,72104 (CUGR; row channel 362 gcells over),,shaper_placed.rst
+preeq_route_1,txs_preeq,D=2 25896 cells,GDS and sign-off (FAIL: clocks slew at TT; ir 1.17%),32213,3713,62.1,13.0,0,21.7,2.7,0,0,preeq_routed.rst
+preeq_route_2,txs_preeq,D=2 25896 cells,GDS and sign-off (PASS),32255,3724,62.3,15.1,0,29.0,4.4,0,0,preeq_routed.rst

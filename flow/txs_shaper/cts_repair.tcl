@@ -9,8 +9,9 @@ estimate_parasitics -placement
 # top registers against the partitions' registers
 # A partition's registers see its pin's arrival plus the latency that its
 # view records. The tree builder balances the pins against the top's own
-# registers, so the register tree's root gets buffers until the top's mean
-# register arrival is within 5 ps of the partitions' mean.
+# registers, so the register tree's root gets buffers while the top's mean
+# register arrival is more than 14 ps ahead of the partitions' mean; a
+# BUFx12 adds about 28 ps.
 set fid [open $::env(TXS_PARTITION_LATENCY)]
 set partition_latency [string trim [read $fid]]
 close $fid
@@ -38,7 +39,7 @@ while {1} {
   set gap [expr {$partition_mean - $top_mean}]
   puts [format "cts: top registers %.1f ps, partition registers %.1f ps (pins plus %.1f), gap %.1f ps" \
     $top_mean $partition_mean $partition_latency $gap]
-  if {$gap < 5.0 || $added >= 20} {
+  if {$gap <= 14.0 || $added >= 20} {
     break
   }
   insert_buffer -net $register_root -buffer_cell BUFx12_ASAP7_75t_R -buffer_name txs_clock_delay_$added

@@ -14,9 +14,11 @@ export PRE_CTS_TCL = flow/txs_shaper/cts_setup.tcl
 export POST_CTS_TCL = flow/txs_shaper/cts_repair.tcl
 export TXS_FLOW_SDC = constraints/txs_shaper_flow.sdc
 export TXS_PARTITION_LATENCY = $(SHAPER_ABSTRACT_DIR)/txs_preeq_latency_SS.txt
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+# Leaves of 16 sinks within 30 um on BUFx8, as the partition's clock slew at
+# TT asked for, and BUFx12 and BUFx16f above them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+	-sink_clustering_buffer BUFx8_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 12
 
@@ -24,8 +26,13 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = flow/txs_shaper/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# FastRoute's rip-up rounds took 1 to 2 minutes each on the placed top and
+# left the detours around the far columns unfinished after 15 rounds, while
+# CUGR ends in a minute with 418 gcells over capacity, mostly in the row
+# channel. CUGR routes no increments, so the repair after global routing is
+# left out and the repair after the tree stands.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # final report and GDS

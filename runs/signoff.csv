@@ -1,0 +1,16 @@
+name,figure,value
+txs_preeq,bench_cycles,3182
+txs_preeq,bench_latency_cycles,10
+txs_preeq,bench_symbols_per_cycle,32
+txs_preeq,cell_area_um2,3723.86
+txs_preeq,core_area_um2,6600.22
+txs_preeq,die_area_um2,7375.88
+txs_preeq,excepted_endpoints,0
+txs_preeq,exceptions,2
+txs_preeq,hold_slack_ns,0.004383
+txs_preeq,period_ns,1
+txs_preeq,power_mw,26.3054
+txs_preeq,setup_slack_ns,0.015129
+txs_preeq,synth_cells,25896
+txs_preeq,timed_endpoints,6186
+txs_preeq,wire_length_um,95745.1
