@@ -199,6 +199,27 @@ early-txs_shaper:
 	$(MAKE) shaper-synth SHAPER=$(SHAPER_EARLY) SHAPER_PARTITION_DB=$(SHAPER_EARLY_PARTITION_DB)
 	signoff run signoff/txs_shaper.toml --early $(SHAPER_EARLY)/1_synth.v -j 2 --out build/signoff/early_txs_shaper
 
+# hand-off views
+# GDS, abstract LEF, Liberty by corner, netlist, SPEF and SDC of each level
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: preeq-gds preeq-views shaper-gds shaper-views
+	mkdir -p $(HANDOFF)/txs_preeq $(HANDOFF)/txs_shaper
+	cp $(addprefix $(PREEQ)/6_final.,gds v spef sdc) $(HANDOFF)/txs_preeq/
+	cp $(PREEQ)/views/txs_preeq.lef $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_FF.lib \
+		$(PREEQ)/views/txs_preeq_latency_SS.txt $(PREEQ)/views/txs_preeq_latency_FF.txt $(HANDOFF)/txs_preeq/
+	cp $(addprefix $(SHAPER)/6_final.,gds v spef sdc) $(HANDOFF)/txs_shaper/
+	cp $(SHAPER)/views/txs_shaper.lef $(SHAPER)/views/txs_shaper_SS.lib $(SHAPER)/views/txs_shaper_FF.lib \
+		$(HANDOFF)/txs_shaper/
+	ls -l $(HANDOFF)/*
+
+# full sign-off
+# Both levels from a clean checkout to GDS, the sign-off command on each and
+# the project's own checks; build/signoff/summary.rst gathers the results.
+.PHONY: signoff
+signoff:
+	scripts/signoff/run_all.sh
+
 # continuous integration
 .PHONY: ci ci-layout
 ci:

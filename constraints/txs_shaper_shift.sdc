@@ -58,7 +58,9 @@ set_output_delay {*}$outside -min $scan_output_min [get_ports {scan_out[*]}]
 # reset
 # rst_n is asynchronous at the pin and enters a two-flop synchronizer. Its
 # input delay only starts the path, which keeps a bound on the wire to the
-# first stage and no hold check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# first stage and no hold check. It counts from the clock's edge at the pin,
+# not from the mean register arrival, since -ignore_clock_latency takes
+# nothing off a reference pin's latency (516 ps at SS after the tree).
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reset_max_delay -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -10,6 +10,11 @@ source $::env(ABSTRACT_SETTINGS)
 foreach lib $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]) {
   read_liberty $lib
 }
+if { [info exists ::env(ABSTRACT_EXTRA_LIBS)] } {
+  foreach lib $::env(ABSTRACT_EXTRA_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(ABSTRACT_ODB)
 set block [ord::get_db_block]
 if { [$block getName] ne $cell } {

@@ -153,7 +153,7 @@ $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
 # Global routing may end with overflow, which the run's log and congestion
 # report show before detailed routing starts from it.
 $(SHAPER)/5_1_grt.inputs: $(SHAPER)/4_cts.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/fastroute.tcl
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS)
 
 $(SHAPER)/5_1_grt.odb: $(SHAPER)/5_1_grt.inputs
 	$(SHAPER_ROUTE_ORFS) do-5_1_grt
@@ -187,3 +187,16 @@ shaper-bumps: $(SHAPER)/2_2_power.odb
 	BUMPS_DB=$< BUMPS_OUT=$(SHAPER)/bumps.toml $(SHAPER_OPENROAD) $(SHAPER_FLOW)/bumps.tcl
 	sed -n '/^sources\./,/^\]/p' signoff/txs_shaper.toml | diff - $(SHAPER)/bumps.toml
 	@echo "shaper-bumps: the sign-off configuration holds the grid's bump sources"
+
+# hand-off views of the top, one corner a session, with the partitions'
+# views of the same corner
+.PHONY: shaper-views
+SHAPER_VIEWS = $(SHAPER)/views
+shaper-views: $(SHAPER_VIEWS)/txs_shaper_SS.lib $(SHAPER_VIEWS)/txs_shaper_FF.lib
+
+$(SHAPER_VIEWS)/txs_shaper_%.lib: $(SHAPER)/6_final.odb $(SHAPER_ABSTRACT)/txs_preeq_%.lib flow/abstract.tcl
+	ABSTRACT_ODB=$(SHAPER)/6_final.odb ABSTRACT_SETTINGS=$(SHAPER_PARTITION_SETTINGS) \
+	ABSTRACT_EXTRA_LIBS=$(SHAPER_ABSTRACT)/txs_preeq_$*.lib ABSTRACT_SDC=$(firstword $(SHAPER_SDC)) \
+	ABSTRACT_CELL=txs_shaper ABSTRACT_CORNER=$* ABSTRACT_DIR=$(SHAPER_VIEWS) ABSTRACT_SPEF=$(SHAPER)/6_final.spef \
+	ABSTRACT_LEF=$(if $(filter SS,$*),$(SHAPER_VIEWS)/txs_shaper.lef) \
+	$(SHAPER_OPENROAD) flow/abstract.tcl 2>&1 | tee $(SHAPER)/log/views_$*.log

@@ -1,5 +1,10 @@
 # constraints against the built tree
+# The SDC gave the partitions' clock pins an ideal latency of 0 before the
+# tree, and reading it again does not take that back, so it is unset here;
+# left in place it timed each partition's outputs from time 0 (hold -203 ps).
 set ::clock_tree_built 1
+unset_clock_latency [get_pins u_preeq_*/clk]
+unset_clock_latency [all_clocks]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc $::env(TXS_FLOW_SDC)
