@@ -125,7 +125,8 @@ $(PREEQ)/6_final.odb: $(PREEQ)/6_final.inputs
 
 # hand-off views, one corner a session (the rule is the top's)
 .PHONY: preeq-views
-preeq-views: $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_FF.lib $(PREEQ)/views/txs_preeq.lef
+preeq-views: $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_TT.lib $(PREEQ)/views/txs_preeq_FF.lib \
+	$(PREEQ)/views/txs_preeq.lef
 
 $(PREEQ)/6_final.gds: $(PREEQ)/6_final.odb
 	$(PREEQ_ROUTE_ORFS) do-gds
@@ -206,7 +207,8 @@ HANDOFF = build/handoff
 handoff: preeq-gds preeq-views shaper-gds shaper-views
 	mkdir -p $(HANDOFF)/txs_preeq $(HANDOFF)/txs_shaper
 	cp $(addprefix $(PREEQ)/6_final.,gds v spef sdc) $(HANDOFF)/txs_preeq/
-	cp $(PREEQ)/views/txs_preeq.lef $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_FF.lib \
+	cp $(PREEQ)/views/txs_preeq.lef $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_TT.lib \
+		$(PREEQ)/views/txs_preeq_FF.lib \
 		$(PREEQ)/views/txs_preeq_latency_SS.txt $(PREEQ)/views/txs_preeq_latency_FF.txt $(HANDOFF)/txs_preeq/
 	cp $(addprefix $(SHAPER)/6_final.,gds v spef sdc) $(HANDOFF)/txs_shaper/
 	cp $(SHAPER)/views/txs_shaper.lef $(SHAPER)/views/txs_shaper_SS.lib $(SHAPER)/views/txs_shaper_FF.lib \

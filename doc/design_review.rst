@@ -98,7 +98,11 @@ the plan, in which nothing was run.
      - Each budget states the routed partition's pin-to-register latency
        within 10 ps; the re-close holds it and the top tree is balanced to
        it.
-     - flat timing and the per-instance port slack table; not yet run
+     - the routed partition's views record 172.1 ps at SS and 101.3 ps
+       at FF, pin to mean register (run ``preeq_route_2``; the budget
+       plans 180 ps); the top tree is balanced to the SS figure (top
+       registers 10.3 ps ahead of the partitions' mean). Flat timing and
+       the per-instance port slack table: see the README for the run
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -118,7 +122,9 @@ the plan, in which nothing was run.
      - The core is sized from cell area with scan, taps and macros at 54%,
        and the outline adds the margin.
      - floorplan check script's utilization figure on the placed
-       partition; 54.07% at start in run ``preeq_d2_place_3``
+       partition; 54.07% at start in runs ``preeq_d2_place_3`` and
+       ``preeq_route_2`` (62.3% of the core once routed, with the tree,
+       the hold buffers and the port buffers); passes
    * - R12
      - Floor shifts made levels asymmetric (QPSK at scale 180 gave +22 and
        -23) and put a half-LSB offset on every rail.

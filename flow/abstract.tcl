@@ -7,7 +7,9 @@ file mkdir $out
 # with both corners loaded, the fast view takes the slow clock-to-output and
 # hides hold misses at the top, so each corner has a session of its own
 source $::env(ABSTRACT_SETTINGS)
-foreach lib $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]) {
+set libraries [dict create SS $::env(SLOW_LIB_FILES) FF $::env(FAST_LIB_FILES) \
+  TT [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+foreach lib [dict get $libraries $corner] {
   read_liberty $lib
 }
 if { [info exists ::env(ABSTRACT_EXTRA_LIBS)] } {

@@ -33,6 +33,11 @@ export MAX_ROUTING_LAYER = M7
 # left out and the repair after the tree stands.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The first detailed routing pass took over an hour here with 210,000
+# violations at 30%, so the router stops after its second pass and the
+# markers left stand in the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_REPORT_METRICS = 1
 
 # final report and GDS

@@ -1,0 +1,77 @@
+Top routed
+==========
+
+These runs took the top, ``txs_shaper``, from synthesis against the routed
+partition's views (``preeq_route_2``: 172.1 ps at SS and 101.3 ps at FF, pin
+to mean register) through the clock tree, global and detailed routing to
+GDS. Each partition's timing comes from its view, and the tap macros inside
+it from a typical-only view with a 10% derate, so every slack through a
+partition is an estimate until flat timing reads both levels.
+
+Congestion trials
+-----------------
+
+The placed top of run ``shaper_place_3`` overflowed in CUGR by 72,104, most
+of it in the row channel (72.7% mean use, 362 gcells over capacity) while
+the bands carried 21%. A count of the placed cells by part of the floorplan
+showed 4,185 cells in the row channel (``u_decode`` 1,520, ``u_fifo`` 1,031),
+against 225 and 128 in the south and north bands. Three placement trials,
+each judged by CUGR on the placed database:
+
+============================================= ============ ============== ==============
+trial                                         overflow     row channel    strips
+============================================= ============ ============== ==============
+``shaper_place_3``: pins along the edges      72,104       72.7%, 362     35.3%, 4
+link and sample pins beside the bands         88,009       71.9%, 625     47.3%, 117
+as above, band corners in the strip fences    443,205      76.0%, 597     55.6%, 7,095
+pins along the edges, band corners, row
+channel kept free of cells                    330,123      75.2%, 722     38.5%, 3,766
+============================================= ============ ============== ==============
+
+(Use is the mean use of the part's gcells and the count of gcells over 100%.)
+The row channel stayed at 72 to 76% with no cells in it, so its load is
+through traffic, and the band pins lengthened the wiring from 1.10 to 1.77
+mm. A fourth trial with 10 um strips stopped in global placement (GPL-0301
+on a fence region), and one with the row channel kept free diverged
+(GPL-0307). The floorplan of ``shaper_place_3`` was kept.
+
+FastRoute with the row channel's horizontal layers at half their tracks was
+stopped after 15 rip-up rounds (1 to 2 minutes each), with overflow left in
+gcells of zero capacity over the far partitions: nets from the column
+channel to a strip, which must go round a partition, had not found their
+detour. The flow therefore routes the top globally with CUGR.
+
+``shaper_route_1``
+------------------
+
+Clock tree. The tree builder treats the eight partition clock pins as macro
+sinks with the views' insertion delay and balanced the top's registers to
+them with three delay buffers on the register branch. The top's mean
+register arrival came out at 516.4 ps at SS, against 526.7 ps for the
+partitions' registers (pin arrival plus 172.1 ps), so no buffer was added at
+the register root (the hook adds one only beyond 14 ps).
+
+Two faults were found on the way and fixed in the flow:
+
+- The detailed placer kept the leaf buffers of the strips' registers out of
+  the exclusive strip fences (DPL-0036 on 28 clock buffers), so the fences
+  are removed before the tree.
+- The SDC's ideal latency of 0 on the partitions' clock pins, set before the
+  tree, survived the second reading, and the hold repair saw every partition
+  output launched at time 0 (-203 ps; 5,700 hold buffers before the run was
+  stopped). The hook now unsets it.
+
+A third, in the SDC: ``rst_n``'s input delay took the mean register arrival
+as reference, which ``set_max_delay -ignore_clock_latency`` keeps, and the
+path to the first synchronizer stage missed by 103 ps. It now counts from
+the clock's edge.
+
+======================================= ==================
+figure (after the tree's repair)        value
+======================================= ==================
+hold buffers                            2,594
+setup WNS, estimated                    -0.13 ps
+hold WNS, estimated                     +5.08 ps
+global route (CUGR) overflow            318, 385 nets
+global route wire length                627,886 um
+======================================= ==================
