@@ -37,15 +37,20 @@ the plan, in which nothing was run.
      - Skew is budgeted at SS with derates. The trunk stays shared until
        about 40 ps before the partition pins; nominal targets of 10 ps pin
        match, 30 ps partition skew, 15 ps for top registers.
-     - own insertion and skew script on the assembled design; not yet run
-       (no clock tree in this round)
+     - own insertion and skew script on the assembled design
+       (``make clock-tree``); it passes its small cases but has not run on
+       extracted parasitics, because the top is not routed yet. Open
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
      - high
      - Each bump is given as the points of the M9 straps under its 16 um
        pad. The plan states the power density.
-     - sign-off drop at both levels with those sources; not yet run
+     - sign-off drop at both levels with those sources, and the own sum
+       (``make ir-sum``). The partition drops 0.51% (run
+       ``preeq_route_2``, limit 0.8%); the top's sources stand in its
+       sign-off configuration, generated from its grid, and its run is not
+       made yet. Open
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -113,7 +118,13 @@ the plan, in which nothing was run.
        ``shaper_place_3``: the router puts the east-west traffic in the
        11.3 um channel between the rows (72.7% mean use, 362 gcells over
        capacity, total overflow 72,104) while the bands carry 21%, because
-       the spine logic clusters at mid-height. Open.
+       the spine logic clusters at mid-height. Three placement trials
+       (band pins, band corners in the strip fences, a row channel kept
+       free of cells) raised the overflow; the channel stayed 72 to 76%
+       used with no cells in it. The CUGR figures also count M8 and M9,
+       which CUGR used although signals stop at M7 (run
+       ``shaper_route_1``), so they overstate the capacity. Open: the
+       detailed routing of the top is not finished.
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core

@@ -116,9 +116,11 @@ $(SHAPER)/3_4_route.odb: $(SHAPER)/3_4_route.inputs
 	2>&1 | tee $(SHAPER)/log/3_4_route.log
 
 # picture
-shaper-image: $(SHAPER)/3_3_place.odb
+shaper-image: $(SHAPER)/3_3_place.odb $(SHAPER)/4_cts.odb
 	@mkdir -p doc/images
-	$(SHAPER_ENV) IMAGE=doc/images/txs_shaper_placed.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(SHAPER)/3_3_place.odb IMAGE=doc/images/txs_shaper_placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
+	IMAGE_DB=$(SHAPER)/4_cts.odb IMAGE=doc/images/txs_shaper_tree.png QT_QPA_PLATFORM=offscreen \
 	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
 
 # clock tree, routing and GDS

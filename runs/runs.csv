@@ -7,3 +7,6 @@ shaper_place_2,txs_shaper,21183 cells and 8 partition views,detailed placement (
 shaper_place_3,txs_shaper,21183 cells and 8 partition views,detailed placement and global route,25730,3847,65.5,-31.8,-671.7,13.3,1.9,72104 (CUGR; row channel 362 gcells over),,shaper_placed.rst
 preeq_route_1,txs_preeq,D=2 25896 cells,GDS and sign-off (FAIL: clocks slew at TT; ir 1.17%),32213,3713,62.1,13.0,0,21.7,2.7,0,0,preeq_routed.rst
 preeq_route_2,txs_preeq,D=2 25896 cells,GDS and sign-off (PASS),32255,3724,62.3,15.1,0,29.0,4.4,0,0,preeq_routed.rst
+shaper_place_4,txs_shaper,21183 cells and 8 routed partition views,detailed placement,24635,3733,65.4,-4.7,-19.3,-43.8,-117.2,,,shaper_routed.rst
+shaper_route_1,txs_shaper,21183 cells and 8 routed partition views,tree and CUGR global route (detailed route stopped: CUGR guides on M8 and M9),27727,,,-0.1,-0.1,,5.1,318 (CUGR),209935 at 30% of pass 1,shaper_routed.rst
+shaper_route_2,txs_shaper,21183 cells and 8 routed partition views,FastRoute global route (0 overflow with signals on M8 and M9; stopped),27727,,,-0.1,-0.1,,5.1,0 (M8 at 18.3%),,shaper_routed.rst

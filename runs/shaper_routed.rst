@@ -1,10 +1,10 @@
-Top routed
-==========
+Top through the clock tree and global routing
+=============================================
 
 These runs took the top, ``txs_shaper``, from synthesis against the routed
 partition's views (``preeq_route_2``: 172.1 ps at SS and 101.3 ps at FF, pin
-to mean register) through the clock tree, global and detailed routing to
-GDS. Each partition's timing comes from its view, and the tap macros inside
+to mean register) through placement, the clock tree and global routing.
+Detailed routing was started twice and not finished in this round. Each partition's timing comes from its view, and the tap macros inside
 it from a typical-only view with a 10% derate, so every slack through a
 partition is an estimate until flat timing reads both levels.
 
@@ -39,7 +39,18 @@ FastRoute with the row channel's horizontal layers at half their tracks was
 stopped after 15 rip-up rounds (1 to 2 minutes each), with overflow left in
 gcells of zero capacity over the far partitions: nets from the column
 channel to a strip, which must go round a partition, had not found their
-detour. The flow therefore routes the top globally with CUGR.
+detour. The flow therefore first routed the top globally with CUGR.
+
+``shaper_place_4``
+------------------
+
+The floorplan of ``shaper_place_3`` placed against the routed partition's
+views: 24,635 cells, 3,733 um2 of cells, 65.4% of the core with the
+partitions and 10.9% outside them. With ideal clocks the SS setup WNS was
+-4.7 ps; hold read -43.8 ps at SS and -117.2 ps at FF on paths out of the
+partitions, because the views carry the partitions' real latency while the
+ideal clock gives the top's registers the budget's 180 ps. Both are left to
+the tree.
 
 ``shaper_route_1``
 ------------------
@@ -75,3 +86,45 @@ hold WNS, estimated                     +5.08 ps
 global route (CUGR) overflow            318, 385 nets
 global route wire length                627,886 um
 ======================================= ==================
+
+Global routing. CUGR ended with 318 of overflow on 385 nets, but the
+detailed router met 138,360 violations at 20% of its first pass and 209,935
+at 30%, where the partition had 3,459 at 90%. Its guide counts showed why::
+
+  [INFO DRT-0036] M7 guide region query size = 11684.
+  [INFO DRT-0036] M8 guide region query size = 8130.
+  [INFO DRT-0036] M9 guide region query size = 4726.
+  [INFO DRT-0036] Pad guide region query size = 2224.
+
+CUGR had routed on M8, M9 and the pad layer, over the power mesh. The
+partition's guides have none above M6, because its own stages set the
+routing layers in the database; the top's own stages never did, and the
+stock flow sets them in its floorplan stage, which the top does not use.
+
+``shaper_route_2`` ran FastRoute with five rip-up rounds in place of CUGR.
+After each five rounds with overflow left, it dropped the double-spacing
+rule of one clock root net and started again (24 nets, 17 minutes), and it
+ended without overflow, but on the same layers::
+
+  M7             1313793         45055            3.43%             0 /  0 /  0
+  M8             1842798        337401           18.31%             0 /  0 /  0
+  M9             1839014          9984            0.54%             0 /  0 /  0
+  Pad            2121501          1146            0.05%             0 /  0 /  0
+
+So the layers, not the router, were at fault. The stage now reads the
+platform's layer settings (M2 to M7 for signals, M4 to M7 for clocks, 0.25
+adjustment) before global routing, and goes back to CUGR, which ends in a
+minute. ``shaper_route_3`` runs with them.
+
+Picture of the tree database (``doc/images/txs_shaper_tree.png``): the top's
+logic sits in the middle of the spine and spreads along the row channel,
+while the bands hold almost nothing. The east-west wiring follows the logic.
+
+Not run
+-------
+
+Detailed routing to the end, fill, extraction, GDS, the hand-off views of the
+top, ``signoff run`` on the top, and the own checks that need the routed top:
+flat timing, the port slack table by instance, insertion and skew across both
+levels, the IR drop sum and the scan shift through the routed top. The top's
+scan chains were flushed on the placed database (52 chains, 16,013 flops).

@@ -1,5 +1,4 @@
-set build $::env(SHAPER_BUILD)
-read_db $build/3_3_place.odb
+read_db $::env(IMAGE_DB)
 
 # placement view
 # supply straps and signal pins are hidden to keep the picture readable and small

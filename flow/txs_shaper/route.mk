@@ -26,17 +26,19 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-# FastRoute's rip-up rounds took 1 to 2 minutes each on the placed top and
-# left the detours around the far columns unfinished after 15 rounds, while
-# CUGR ends in a minute with 418 gcells over capacity, mostly in the row
-# channel. CUGR routes no increments, so the repair after global routing is
-# left out and the repair after the tree stands.
+# The top's own stages left the database without routing layers, and both
+# global routers then used M8, M9 and the pad layer over the power mesh (CUGR
+# guides there, FastRoute 18% of M8); the detailed router met 210,000
+# violations in its first third. The platform's layer settings are read
+# before global routing. CUGR ends in a minute where FastRoute took 17, and
+# routes no increments, so the repair after global routing is left out and
+# the repair after the tree stands.
+export PRE_GLOBAL_ROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first detailed routing pass took over an hour here with 210,000
-# violations at 30%, so the router stops after its second pass and the
-# markers left stand in the sign-off run.
+# The router stops after its second pass, and the markers left stand in the
+# sign-off run.
 export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_REPORT_METRICS = 1
 

@@ -9,55 +9,88 @@ power ratio and pre-equalizes every symbol with per-slot taps, then sends
 partition, `txs_preeq`, each with its own tap store in four
 `fakeram7_64x28` macros.
 
-<img src="doc/images/txs_shaper_placed.png" width="320" alt="placed top level">
+<img src="doc/images/txs_preeq_routed.png" width="160" alt="routed partition">
+<img src="doc/images/txs_shaper_tree.png" width="320" alt="top level with its clock tree">
 
-The design is **not signed off**. Both levels are placed at full size; no
-clock tree, routing, GDS or whole sign-off run exists yet.
+The design is **not signed off**. The partition is: `signoff run` gave
+SIGNOFF PASS on its routed database (run `preeq_route_2`, commit 47ce7ae's
+flow). The top is placed, its clock tree is built and repaired, and its
+routing was running again when this was written; its detailed routing,
+GDS and sign-off run are not done (runs `shaper_place_4` and
+`shaper_route_1` to `_3`).
+
+## RTL freeze
+
+The RTL is frozen at commit c6c0a55: rtl/ and models/ are unchanged since
+commit 5100633, and no run of this round called for a change. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL and partition flow of commit
-5100633, which later commits leave unchanged; runs/ has the records. `make
-ci` passed on a clean clone of commit bd3b6ce in 10 min 19 s.
-Figures through the tap macros use their typical-only view, and the top's
-timing uses a view of the placed (not routed) partition, so both are
-estimates.
+Figures come from the runs named; runs/ has the table and the records.
+Figures through the tap macros use their typical-only view with a 10%
+derate, and the macros' power is the specification's 1.0 mW each, so those
+slacks, the power and the drops are estimates. The top's own figures time
+each partition by its Liberty view; flat timing reads both netlists.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 symbols a cycle | 32.00 | bench `workload` |
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
-| partition output to scale | at most 8 cycles | 4 (edges 8 to 12, by design) | not measured yet |
-| partition cells | about 26,000 | 25,900 synthesized, 32,070 placed | `preeq_d2_place_3` |
-| top cells | about 14,000 (plan) | 21,183 synthesized, 25,730 placed (planned size corrected to about 21,000) | `shaper_place_3` |
-| setup at SS, partition placed | WNS no worse than -50 ps this round | -20.2 ps (ideal clock) | `preeq_d2_place_3` |
-| hold at FF, partition placed | 0 | +7.3 ps (ideal clock) | `preeq_d2_place_3` |
-| setup at SS, top placed | WNS no worse than -50 ps this round | -31.8 ps (ideal clock, partition view from placement); FF hold +1.9 ps | `shaper_place_3` |
-| partition utilization at start | 54% | 54.07% | `preeq_d2_place_3` |
-| SLVT share | at most 28% | 3.2% (partition, placed) | `preeq_d2_place_3` |
-| top global route | no overflow | overflow 72,104, in the channel between the rows (open) | `shaper_place_3` |
-| clock insertion, skew | 595 ps, 100 ps | not measured (no tree) | |
-| static IR drop | 3% (0.8% + 2.2%) | not measured | |
-| flat timing, port slack table | second budget | not run | |
-| mutants, coverage | sign-off bars | pass at both levels | CI |
+| partition output to scale | at most 8 cycles | 4 | `make power-loop` |
+| partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,255 placed and routed | `preeq_route_2` |
+| top cells | about 14,000 (size bar 21,000) | 19,259 counted by sign-off's size check (21,183 synthesized) | synthesis of `shaper_place_4` |
+| partition setup at SS, hold at FF | 0 | +15.1 ps, +4.4 ps (sign-off, extracted) | `preeq_route_2` |
+| partition clock, pin to mean register | 150 to 210 ps | 172.1 ps SS, 101.3 ps FF (views); skew 30.3 ps | `preeq_route_2` |
+| partition clock pin slew at TT | 60 ps | 56.9 ps | `preeq_route_2` |
+| partition IR drop | 0.8% | 0.51% | `preeq_route_2` |
+| partition utilization at start | 54% | 54.07% | `preeq_route_2` |
+| SLVT share | at most 28% | 5.93% whole design; 6.51% partition, 0.53% top (top's tree database) | `make slvt-share` |
+| channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | `make channel-widths` |
+| partition DRC, router | 0 | 0 and 0 | `preeq_route_2` |
+| top setup at SS, hold, after the tree | 0 | -0.13 ps, +5.08 ps (placement parasitics, estimate) | `shaper_route_1` |
+| top registers against the partitions' registers | within 15 ps | 10.3 ps ahead (516.4 against 526.7 ps at SS) | `shaper_route_1` |
+| clock insertion, skew across both levels | 595 ps, 100 ps | not measured on extracted parasitics | |
+| static IR drop, both levels added | 3% (0.8% + 2.2%) | partition 0.51%; top not run | `preeq_route_2` |
+| partition port slack alone, func | first budget | worst setup 63.6 ps at SS (`eq_data`), worst hold 33.9 ps at FF (`win_data`) | `preeq_route_2`, `make port-slack` alone |
+| scan shift | every chain | partition 6 chains of 233 and 234 on the routed database; top 52 chains, 16,013 flops on the placed one | `make scan-shift-*` |
+| four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
+
+The partition's sign-off run passed 27 checks; frozen, antenna (the kit has
+no antenna rules), rebuilt, levels, goals and faults had nothing to judge.
+Its deck ran on 36 of the die's 78 windows and did not judge 8,952 markers
+in 15 rules that stock blocks break too.
+
+Die outlines: the partition is 59.130 by 124.740 um (7,375.9 um2), the top
+310.608 by 312.660 um (97,115 um2).
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst), the plan with floorplan,
-clocking and the first partition budget (doc/plan.rst), the review table
-(doc/design_review.rst), the full RTL at D=2, the self-checking bench with
-its reference model (twelve runs, all passing), constraints for both levels
-and modes, the partition flow through detailed placement, and the top flow
-through detailed placement.
+Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
+review table (doc/design_review.rst), the RTL at D=2 and its freeze, the
+self-checking bench with its reference model (twelve runs), coverage (100%
+of lines and branches at both levels, in CI since this round through the
+coverage check), the partition from RTL to GDS with its hand-off views, and
+the own checks of the targets that sign-off does not judge, each with a bad
+case that fails.
 
-Open: the top's east-west wiring, which the router crowds into the channel
-between the rows instead of the north and south bands (see the review table,
-R10); clock trees, routing, GDS, hand-off views from a routed partition, the
-whole sign-off run, flat timing and the second budget, and the own scripts
-for insertion and skew, IR drop sum, scan shift and the four-state run.
-No whole sign-off run has been made yet, so signoff/pending lists only that
-the locked planned sizes (52,000 cells a partition, 28,000 for the top) are
-twice the specification's, with the tighter size bar that stands in.
+Open, each with its row in signoff/pending:
+
+- the top's detailed routing, fill, GDS and hand-off views, and `signoff
+  run` on the top. The top's own stages had left its database without
+  routing layers, so both global routers put signals on M8, M9 and the pad
+  layer over the power mesh, and the detailed router met 210,000 violations
+  in its first third (runs `shaper_route_1` and `shaper_route_2`). The
+  stage now reads the platform's layer settings; run `shaper_route_3`
+  started from them;
+- the own checks that need the routed top: flat timing, the port slack table
+  by instance, insertion and skew across both levels, the IR drop sum and
+  the scan shift through the routed top. Their scripts pass their small
+  cases; the partition-alone port slack is in the partition's run record,
+  and the top's chains were flushed on the placed database;
+- the corridors between the rows (review finding R10): the top's logic
+  gathers in the middle of the spine and along the row channel, which
+  carries 72 to 76% while the bands stay nearly empty.
 
 ## Use
 
@@ -68,15 +101,21 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks; writes build/signoff/summary.rst |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/ |
+| `make preeq-gds`, `make shaper-gds` | one level to GDS |
+| `make preeq-views` | the partition's LEF and Liberty at SS, TT and FF, one corner a session |
 | `make bench` | the bench on the RTL through `signoff` |
-| `make preeq` | the partition from synthesis to detailed placement |
-| `make shaper` | the top from synthesis to detailed placement |
-| `make preeq-check` | floorplan and scan targets on the placed partition |
+| `make checks-sim` | scan shift through every chain, the four-state run, the power loop, with their bad cases |
+| `make slvt-share channel-widths ir-sum` | SLVT share, channel widths, the drops of both levels added |
+| `make flat-timing port-slack clock-tree` | flat timing, port slack by instance, insertion and skew across both levels |
+| `make checks-layout-bad checks-timing-bad` | the bad cases of the layout and timing checks |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
-on the placed partition and on the top's synthesized netlist.
+on the placed partition and on the top's synthesized netlist. On a clean
+clone of commit 947e08c it passed in 10 min 56 s.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes.
@@ -86,10 +125,10 @@ stage is redone when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | rtl/, models/ | RTL, and the simulation model of the tap macro |
-| tb/, tests/ | bench, reference model, encoder model, test plan and own test cases |
-| constraints/ | SDC by level and mode, and the budget figures |
-| flow/ | synthesis settings and the Tcl stages of both levels |
-| scripts/ | own checks |
-| signoff/, designs/ | sign-off configuration and design descriptions |
+| tb/, tests/ | bench, reference model, encoder model, test plan, own test benches and cases |
+| constraints/ | SDC by level and mode, the flows' SDC, and the budget figures |
+| flow/ | synthesis settings, the Tcl stages of both levels and the stock flow's settings after placement |
+| scripts/ | own checks and the sign-off driver |
+| signoff/, designs/ | sign-off configuration, pending list and design descriptions |
 | doc/ | specification, plan, review table, pictures |
-| runs/ | run table and run records |
+| runs/ | run table, run records and sign-off record |
