@@ -50,12 +50,12 @@ scan-shift-bad:
 .PHONY: fourstate fourstate-bad
 fourstate:
 	@rm -rf $(SIM_CHECKS)/$@ && mkdir -p $(SIM_CHECKS)/$@
-	tests/fourstate/run.sh rtl $(SIM_CHECKS)/$@
+	tests/run_icarus.sh fourstate rtl $(SIM_CHECKS)/$@
 
 fourstate-bad:
 	@rm -rf $(SIM_CHECKS)/$@ && mkdir -p $(SIM_CHECKS)/$@
 	python3 tests/cases/fourstate_reset_removed.py rtl $(SIM_CHECKS)/$@/rtl
-	! tests/fourstate/run.sh $(SIM_CHECKS)/$@/rtl $(SIM_CHECKS)/$@ >$(SIM_CHECKS)/$@/check.log 2>&1
+	! tests/run_icarus.sh fourstate $(SIM_CHECKS)/$@/rtl $(SIM_CHECKS)/$@ >$(SIM_CHECKS)/$@/check.log 2>&1
 	cat $(SIM_CHECKS)/$@/check.log
 	grep -q '^FAIL fourstate: fmt_req_valid unknown' $(SIM_CHECKS)/$@/check.log
 	@echo "fourstate-bad: the check failed on the FIFO count without reset"
@@ -64,17 +64,17 @@ fourstate-bad:
 .PHONY: power-loop power-loop-bad
 power-loop:
 	@rm -rf $(SIM_CHECKS)/$@ && mkdir -p $(SIM_CHECKS)/$@
-	tests/power_loop/run.sh rtl $(SIM_CHECKS)/$@
+	tests/run_icarus.sh power_loop rtl $(SIM_CHECKS)/$@
 
 # The limit is set below the measured loop, and a copy of the RTL with five
 # more stages before the clip sum is held to the real limit.
 power-loop-bad:
 	@rm -rf $(SIM_CHECKS)/$@ && mkdir -p $(SIM_CHECKS)/$@/limit $(SIM_CHECKS)/$@/stages
-	! tests/power_loop/run.sh rtl $(SIM_CHECKS)/$@/limit +limit=3 >$(SIM_CHECKS)/$@/limit/check.log 2>&1
+	! tests/run_icarus.sh power_loop rtl $(SIM_CHECKS)/$@/limit +limit=3 >$(SIM_CHECKS)/$@/limit/check.log 2>&1
 	cat $(SIM_CHECKS)/$@/limit/check.log
 	grep -q '^FAIL power_loop: [0-9]* cycles from partition output to scale, above the limit of 3' $(SIM_CHECKS)/$@/limit/check.log
 	python3 tests/cases/power_loop_extra_stage.py rtl $(SIM_CHECKS)/$@/stages/rtl 5
-	! tests/power_loop/run.sh $(SIM_CHECKS)/$@/stages/rtl $(SIM_CHECKS)/$@/stages >$(SIM_CHECKS)/$@/stages/check.log 2>&1
+	! tests/run_icarus.sh power_loop $(SIM_CHECKS)/$@/stages/rtl $(SIM_CHECKS)/$@/stages >$(SIM_CHECKS)/$@/stages/check.log 2>&1
 	cat $(SIM_CHECKS)/$@/stages/check.log
 	grep -q '^FAIL power_loop: [0-9]* cycles from partition output to scale, above the limit of 8' $(SIM_CHECKS)/$@/stages/check.log
 	@echo "power-loop-bad: the check failed on the low limit and on the longer loop"

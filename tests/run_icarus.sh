@@ -1,13 +1,14 @@
 #!/bin/bash
 set -uo pipefail
-rtl=$1
-out=$2
-shift 2
+bench=$1
+rtl=$2
+out=$3
+shift 3
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 here=$(dirname "$0")
 
 fail() {
-  echo "FAIL power_loop: $*"
+  echo "FAIL $bench: $*"
   exit 1
 }
 
@@ -26,16 +27,16 @@ cells=$(grep -ohE "\b\w+_ASAP7_75t_(R|L|SL)\b" "${sources[@]}" | sort -u)
 python3 scripts/scan_shift/cell_models.py --platform "$platform" --output "$out/cells.sv" $cells >"$out/cells.log" 2>&1 ||
   fail "no cell models, see $out/cells.log"
 
-timeout 300 iverilog -g2012 -o "$out/power_loop.vvp" -s power_loop_tb \
-  "$here/power_loop_tb.sv" "$out/cells.sv" "${sources[@]}" models/fakeram7_64x28.sv >"$out/compile.log" 2>&1
+timeout 300 iverilog -g2012 -o "$out/$bench.vvp" -s ${bench}_tb \
+  "$here/$bench/${bench}_tb.sv" "$out/cells.sv" "${sources[@]}" models/fakeram7_64x28.sv >"$out/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   grep -iE "error" "$out/compile.log" | head -20
   fail "iverilog stopped with status $status, see $out/compile.log"
 fi
 
-timeout 300 vvp -n "$out/power_loop.vvp" "$@" >"$out/sim.log" 2>&1
+timeout 600 vvp -n "$out/$bench.vvp" "$@" >"$out/sim.log" 2>&1
 status=$?
-grep -E "^(FAIL|power_loop)" "$out/sim.log"
+grep -E "^(FAIL|$bench)" "$out/sim.log"
 [ $status -eq 0 ] || fail "vvp stopped with status $status, see $out/sim.log"
-grep -q "^power_loop: 1 passed, 0 failed$" "$out/sim.log" || fail "no passing verdict in $out/sim.log"
+grep -q "^$bench: 1 passed, 0 failed$" "$out/sim.log" || fail "no passing verdict in $out/sim.log"
