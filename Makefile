@@ -203,17 +203,21 @@ early-txs_shaper:
 # hand-off views
 # GDS, abstract LEF, Liberty by corner, netlist, SPEF and SDC of each level
 HANDOFF = build/handoff
-.PHONY: handoff
-handoff: preeq-gds preeq-views shaper-gds shaper-views
-	mkdir -p $(HANDOFF)/txs_preeq $(HANDOFF)/txs_shaper
+.PHONY: handoff handoff-txs_preeq handoff-txs_shaper
+handoff: handoff-txs_preeq handoff-txs_shaper
+
+handoff-txs_preeq: preeq-gds preeq-views
+	mkdir -p $(HANDOFF)/txs_preeq
 	cp $(addprefix $(PREEQ)/6_final.,gds v spef sdc) $(HANDOFF)/txs_preeq/
-	cp $(PREEQ)/views/txs_preeq.lef $(PREEQ)/views/txs_preeq_SS.lib $(PREEQ)/views/txs_preeq_TT.lib \
-		$(PREEQ)/views/txs_preeq_FF.lib \
-		$(PREEQ)/views/txs_preeq_latency_SS.txt $(PREEQ)/views/txs_preeq_latency_FF.txt $(HANDOFF)/txs_preeq/
+	cp $(addprefix $(PREEQ)/views/txs_preeq,.lef _SS.lib _TT.lib _FF.lib _latency_SS.txt _latency_TT.txt \
+		_latency_FF.txt) $(HANDOFF)/txs_preeq/
+	ls -l $(HANDOFF)/txs_preeq
+
+handoff-txs_shaper: shaper-gds shaper-views
+	mkdir -p $(HANDOFF)/txs_shaper
 	cp $(addprefix $(SHAPER)/6_final.,gds v spef sdc) $(HANDOFF)/txs_shaper/
-	cp $(SHAPER)/views/txs_shaper.lef $(SHAPER)/views/txs_shaper_SS.lib $(SHAPER)/views/txs_shaper_FF.lib \
-		$(HANDOFF)/txs_shaper/
-	ls -l $(HANDOFF)/*
+	cp $(addprefix $(SHAPER)/views/txs_shaper,.lef _SS.lib _FF.lib) $(HANDOFF)/txs_shaper/
+	ls -l $(HANDOFF)/txs_shaper
 
 # full sign-off
 # Both levels from a clean checkout to GDS, the sign-off command on each and

@@ -102,7 +102,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks; writes build/signoff/summary.rst |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/ |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/ (`handoff-txs_preeq` for the partition alone) |
 | `make preeq-gds`, `make shaper-gds` | one level to GDS |
 | `make preeq-views` | the partition's LEF and Liberty at SS, TT and FF, one corner a session |
 | `make bench` | the bench on the RTL through `signoff` |
