@@ -114,8 +114,9 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
-on the placed partition and on the top's synthesized netlist. On a clean
-clone of commit 947e08c it passed in 10 min 56 s.
+on the placed partition and on the top's synthesized netlist. It passed on
+clean clones of commit 947e08c in 10 min 56 s and of commit ddc6553 in
+18 min 25 s, the second beside a 14-thread detailed routing run.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes.
