@@ -10,3 +10,4 @@ preeq_route_2,txs_preeq,D=2 25896 cells,GDS and sign-off (PASS),32255,3724,62.3,
 shaper_place_4,txs_shaper,21183 cells and 8 routed partition views,detailed placement,24635,3733,65.4,-4.7,-19.3,-43.8,-117.2,,,shaper_routed.rst
 shaper_route_1,txs_shaper,21183 cells and 8 routed partition views,tree and CUGR global route (detailed route stopped: CUGR guides on M8 and M9),27727,,,-0.1,-0.1,,5.1,318 (CUGR),209935 at 30% of pass 1,shaper_routed.rst
 shaper_route_2,txs_shaper,21183 cells and 8 routed partition views,FastRoute global route (0 overflow with signals on M8 and M9; stopped),27727,,,-0.1,-0.1,,5.1,0 (M8 at 18.3%),,shaper_routed.rst
+shaper_route_3,txs_shaper,21183 cells and 8 routed partition views,detailed route pass 1 of 2 (second pass not finished),27727,,,-0.1,-0.1,,5.1,81755 (CUGR M2-M7),102966 after pass 1,shaper_routed.rst

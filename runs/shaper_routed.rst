@@ -116,6 +116,30 @@ platform's layer settings (M2 to M7 for signals, M4 to M7 for clocks, 0.25
 adjustment) before global routing, and goes back to CUGR, which ends in a
 minute. ``shaper_route_3`` runs with them.
 
+``shaper_route_3``
+------------------
+
+With M2 to M7 set, CUGR ended with an overflow of 81,755, the figure of the
+placement-stage checks, and the detailed router's first pass (14 threads,
+33 minutes, 1,042,109 um of wire, nothing above M7) left 102,966
+violations::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0   5923      0   3388      0   1769      0   2537      0
+  Metal Spacing       21    641      0   5381      0   1112      0   3423      0   3072      0    435
+  Short                0   1535    242   5796    301   7727    557   5254    504   8646    930   4599
+  eolKeepOut           0   3138      0   2701      0  10192      0   5196      0   6904      0   3282
+
+Shorts and end-of-line keep-outs on M4 and M6, the horizontal layers of the
+corridors, lead. The second pass was running when this record was written,
+and its end, fill, GDS and the top's sign-off run are not part of it. The
+overflow is the corridors' (review finding R10): 64 um of horizontal
+corridor between the rows and the bands carries about 1,360 nets across a
+far column (a count of the placed nets that span the column), and the
+router piles them into the row channel beside the logic that gathers in the
+spine's middle. The next trials, judged at global routing: wider bands, and
+the far partitions' return and output logic pulled into the bands.
+
 Picture of the tree database (``doc/images/txs_shaper_tree.png``): the top's
 logic sits in the middle of the spine and spreads along the row channel,
 while the bands hold almost nothing. The east-west wiring follows the logic.
