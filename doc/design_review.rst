@@ -123,8 +123,11 @@ the plan, in which nothing was run.
        free of cells) raised the overflow; the channel stayed 72 to 76%
        used with no cells in it. The CUGR figures also count M8 and M9,
        which CUGR used although signals stop at M7 (run
-       ``shaper_route_1``), so they overstate the capacity. Open: the
-       detailed routing of the top is not finished.
+       ``shaper_route_1``), so they overstate the capacity. On M2 to M7
+       the routed top leaves 81,755 of overflow and 102,966 violations
+       after the first detailed pass, led by M4 and M6 shorts (run
+       ``shaper_route_3``). Open: wider bands, or the far partitions'
+       return and output logic in the bands.
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core

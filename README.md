@@ -81,8 +81,11 @@ Open, each with its row in signoff/pending:
   routing layers, so both global routers put signals on M8, M9 and the pad
   layer over the power mesh, and the detailed router met 210,000 violations
   in its first third (runs `shaper_route_1` and `shaper_route_2`). The
-  stage now reads the platform's layer settings; run `shaper_route_3`
-  started from them;
+  stage now reads the platform's layer settings. With them (run
+  `shaper_route_3`), CUGR leaves an overflow of 81,755 and the first
+  detailed routing pass 102,966 violations, led by shorts on M4 and M6 in
+  the corridors between the rows; the second pass had not ended at this
+  commit;
 - the own checks that need the routed top: flat timing, the port slack table
   by instance, insertion and skew across both levels, the IR drop sum and
   the scan shift through the routed top. Their scripts pass their small
