@@ -1,7 +1,6 @@
 #!/bin/bash
-# Rebuilds both levels, runs the sign-off command on each and the project's
-# own checks, and keeps going after a failure so that the summary lists every
-# result. Exits non-zero when any step failed.
+# A failed step does not stop the run, so that the summary lists every
+# result; the exit status is non-zero when any step failed.
 set -u
 out=build/signoff
 status=$out/status
