@@ -97,3 +97,20 @@ The deck ran on 36 of the die's 78 windows and counted 8,952 markers in 15
 rules that stock blocks break too, which it does not judge. The mean arrival
 of 199.8 ps counts the BUFx4 driver that the sign-off SDC puts on the clock
 port; the views, written without it, give 172.1 ps.
+
+Port slack alone
+----------------
+
+The port slack script's partition-alone column, read from the sign-off run's
+final netlist and extracted parasitics of ``preeq_route_2`` in mode func,
+gives the worst slack of each port group against the first budget. The
+flat column and the table by instance wait for the routed top.
+
+=========== ================== =================
+corner      worst setup        worst hold
+=========== ================== =================
+SS          63.6 ps, eq_data   39.9 ps, win_data
+FF          202.0 ps, eq_data  33.9 ps, win_data
+=========== ================== =================
+
+``scan_en`` has no constrained path in mode func, where it is held at 0.

@@ -52,7 +52,7 @@ each partition by its Liberty view; flat timing reads both netlists.
 | top registers against the partitions' registers | within 15 ps | 10.3 ps ahead (516.4 against 526.7 ps at SS) | `shaper_route_1` |
 | clock insertion, skew across both levels | 595 ps, 100 ps | not measured on extracted parasitics | |
 | static IR drop, both levels added | 3% (0.8% + 2.2%) | partition 0.51%; top not run | `preeq_route_2` |
-| partition port slack alone, func | first budget | worst setup 63.6 ps at SS (`eq_data`), worst hold 33.9 ps at FF (`win_data`) | `preeq_route_2`, `make port-slack` alone |
+| partition port slack alone, func | first budget | worst setup 63.6 ps at SS (`eq_data`), worst hold 33.9 ps at FF (`win_data`) | `preeq_route_2`, port slack script's alone column |
 | scan shift | every chain | partition 6 chains of 233 and 234 on the routed database; top 52 chains, 16,013 flops on the placed one | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
 
@@ -69,8 +69,8 @@ Die outlines: the partition is 59.130 by 124.740 um (7,375.9 um2), the top
 Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
 review table (doc/design_review.rst), the RTL at D=2 and its freeze, the
 self-checking bench with its reference model (twelve runs), coverage (100%
-of lines and branches at both levels, in CI since this round through the
-coverage check), the partition from RTL to GDS with its hand-off views, and
+of lines and branches at both levels, in CI through the sign-off coverage
+check), the partition from RTL to GDS with its hand-off views, and
 the own checks of the targets that sign-off does not judge, each with a bad
 case that fails.
 
