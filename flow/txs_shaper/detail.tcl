@@ -32,9 +32,128 @@ proc join_fences { block } {
   puts "detail: $joined repair cells joined the strip fences"
 }
 
-# legalization
+# repair buffers into the corridors
 # repair_design drops wire buffers on the straight line between spine and
-# strip, over the partitions, so the search reaches past half a partition
+# strip, over the partitions, and the detailed placer then moved them into
+# the nearest column channel: 686 of the east channel's cells were such
+# buffers, and the wires to them ran up and down the channel (86% of its
+# vertical tracks at global routing). A wire that crosses a partition's
+# column can only do so in a band or the row channel, so each such buffer
+# is moved, at its own x, into a corridor. The corridors share the buffers
+# in proportion to their heights (25.92 um a band, 11.34 um the row channel),
+# taken in order of y, so that the lowest go to the south band and the
+# middle ones to the row channel. Buffers that drive or load a partition
+# pin stay beside it, as the budget's port load assumes.
+proc corridor_buffers { block } {
+  set south {}
+  set north {}
+  set lower_top {}
+  set upper_bottom {}
+  set columns {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend south [$box yMin]
+    lappend north [$box yMax]
+    lappend columns [list [$box xMin] [$box xMax]]
+    if { [$box yMin] < [[$block getDieArea] yMax] / 2 } {
+      lappend lower_top [$box yMax]
+    } else {
+      lappend upper_bottom [$box yMin]
+    }
+  }
+  set south [tcl::mathfunc::min {*}$south]
+  set north [tcl::mathfunc::max {*}$north]
+  set lower_top [tcl::mathfunc::max {*}$lower_top]
+  set upper_bottom [tcl::mathfunc::min {*}$upper_bottom]
+  # the partitions' columns with the channels between them, west and east
+  set columns [lsort -unique -integer -index 0 $columns]
+  set spans [list [list [lindex $columns 0 0] [lindex $columns 1 1]] \
+    [list [lindex $columns 2 0] [lindex $columns 3 1]]]
+  set band [expr {$south - [[$block getCoreArea] yMin]}]
+  set channel [expr {$upper_bottom - $lower_top}]
+  set margin [ord::microns_to_dbu 0.54]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" || [$inst getGroup] ne "NULL" || [$inst isFixed] } {
+      continue
+    }
+    set cell [get_lib_cells -quiet */[$master getName]]
+    if { $cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $y < $south || $y >= $north || ($y >= $lower_top && $y < $upper_bottom) } {
+      continue
+    }
+    set inside 0
+    foreach span $spans {
+      if { $x >= [lindex $span 0] && $x < [lindex $span 1] } {
+        set inside 1
+      }
+    }
+    if { !$inside } {
+      continue
+    }
+    set beside_pin 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [[[$other getInst] getMaster] getType] eq "BLOCK" } {
+          set beside_pin 1
+        }
+      }
+    }
+    if { !$beside_pin } {
+      lappend candidates [list $y $x $inst]
+    }
+  }
+  # shares of the buffers by the corridors' heights, taken in order of y
+  set candidates [lsort -integer -index 0 $candidates]
+  set count [llength $candidates]
+  set band_share [expr {double($band) / (2 * $band + $channel)}]
+  set first_row [expr {int(round($band_share * $count))}]
+  set first_north [expr {$count - int(round($band_share * $count))}]
+  set middle [expr {($first_row + $first_north) / 2}]
+  set groups [list \
+    south [lreverse [lrange $candidates 0 [expr {$first_row - 1}]]] \
+    row_south [lrange $candidates $first_row [expr {$middle - 1}]] \
+    row_north [lreverse [lrange $candidates $middle [expr {$first_north - 1}]]] \
+    north [lrange $candidates $first_north end]]
+  # in each group the buffer nearest the corridor comes first and takes the
+  # corridor's edge, so the order in y is kept
+  foreach {name group} $groups {
+    set size [llength $group]
+    set rank 0
+    foreach entry $group {
+      lassign $entry y x inst
+      set depth [expr {$size > 1 ? double($rank) / ($size - 1) : 0.0}]
+      switch $name {
+        south { set target [expr {$south - $margin - int($depth * ($band - 2 * $margin))}] }
+        row_south { set target [expr {$lower_top + $margin + int($depth * ($channel / 2 - $margin))}] }
+        row_north { set target [expr {$upper_bottom - $margin - int($depth * ($channel / 2 - $margin))}] }
+        north { set target [expr {$north + $margin + int($depth * ($band - 2 * $margin))}] }
+      }
+      $inst setLocation $x $target
+      incr rank
+    }
+  }
+  set moved [dict create south [llength [dict get $groups south]] \
+    row [expr {[llength [dict get $groups row_south]] + [llength [dict get $groups row_north]]}] \
+    north [llength [dict get $groups north]]]
+  puts [format "detail: repair buffers moved into the corridors: %d south band, %d row channel, %d north band" \
+    [dict get $moved south] [dict get $moved row] [dict get $moved north]]
+}
+
+# legalization
+# the search reaches past half a partition, for buffers left over one
+corridor_buffers $block
 join_fences $block
 detailed_placement -max_displacement {40 70}
 
@@ -46,6 +165,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+corridor_buffers $block
 join_fences $block
 detailed_placement -max_displacement {40 70}
 optimize_mirroring

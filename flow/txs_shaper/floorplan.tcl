@@ -67,8 +67,13 @@ puts [format "floorplan: partition %s %.3f x %.3f um, grid %.3f x %.3f um" \
 
 # outlines from the partition size
 # strips, spine and bands are rounded up and channels down, since the bands
-# carry the east-west wiring and a channel may not exceed its width
-set strip 6.0
+# carry the east-west wiring and a channel may not exceed its width.
+# Each strip spreads the wires that reach it through the two bands and the
+# row channel, 63 um of its height, along the whole edge. At 6 um the east
+# strip's vertical layers were 91% used on average at global routing, with
+# most of the overflow there, and the samples went up and down the east
+# column channel instead; 14 um gives it 2.3 times the tracks.
+set strip 14.0
 set channel 12.0
 set spine 38.0
 set band 24.0
