@@ -37,11 +37,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The router's passes are capped, so that a routing that does not converge
-# ends in a bounded time and its markers stand in the sign-off run. With the
-# 6 um strips the first pass left 102,966 violations in 33 minutes; the cap
-# leaves room for the passes that a routing without overflow takes.
-export DETAILED_ROUTE_END_ITERATION = 24
+# The router stops after its third pass, and the markers left stand in the
+# sign-off run. With global routing still over capacity (19,906 at 14 um
+# strips) the first pass took 38 minutes on 8 threads and left 20,017
+# violations, and the second was a third done after 13 more, so passes up
+# to convergence did not fit a working session.
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_REPORT_METRICS = 1
 
 # final report and GDS
