@@ -126,8 +126,11 @@ the plan, in which nothing was run.
        ``shaper_route_1``), so they overstate the capacity. On M2 to M7
        the routed top leaves 81,755 of overflow and 102,966 violations
        after the first detailed pass, led by M4 and M6 shorts (run
-       ``shaper_route_3``). Open: wider bands, or the far partitions'
-       return and output logic in the bands.
+       ``shaper_route_3``). The horizontal layers were not the limit:
+       read from the guides, the bands stood at 19% and the overflow was
+       on the vertical layers of the strips and the column channels (D2).
+       With D2's fix the row channel is 61% used and the bands 23 to 26%
+       (run ``shaper_route_5``); open until the top routes clean.
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -202,6 +205,23 @@ Later change
      - D=2 adopted; the specification and plan carry it.
      - every bench run checks latency 10 and the new arithmetic against the
        model; all twelve pass
+   * - D2
+     - The top's global routing on M2 to M7 (run ``shaper_route_3``) was
+       read gcell by gcell from its guides. Every sample wire reaches the
+       east strip through a band or the row channel, 63 um of its 312 um,
+       and then runs along the strip; a 6 um strip has about 280 vertical
+       tracks, and its vertical layers were 91% used with 31,300 of the
+       45,429 vertical overflow. Repair buffers on the wires from the spine
+       to the strip had been legalized into the east column channel (686
+       of its cells), and the wires ran along the channel to reach them.
+     - high
+     - Strips of 14 um (die 326.592 by 312.660 um); the detailed placement
+       stage moves repair buffers over a partition's column into the
+       corridors by their share of height. The channels keep their 12 um.
+     - runs ``shaper_route_4`` and ``_5``: overflow 81,755 to 63,460 to
+       19,906, the east strip's vertical use 59% and the column channel's
+       54%; a 20 um strip (``shaper_route_6``) did not lower the total.
+       Open: the overflow left in the strip's and the spine's middle
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

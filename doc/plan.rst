@@ -158,14 +158,20 @@ the 1,120 bits crossing the east near column need 51 um of corridor, and
 1,168 with D=4. These planning figures are for D=3; D=2 narrows each window
 by 24 bits, which leaves more spare tracks. The north and south bands are each 24 um beside the 12 um
 channel between the rows, 60 um in all, which leaves 10% of the usable
-tracks for clock branches and the reset tree. Strips of 6 um along the west
+tracks for clock branches and the reset tree. Strips of 14 um along the west
 and east edges carry the link input registers and the output registers, with
-the link and sample pins spread over the whole edge. ``clk`` and ``rst_n``
-enter on the south edge at the spine, and the scan ports on the north and
-south edges within the spine. With partitions of about 57 by 126 um, the top
-is about 305 um wide (two 6 um strips, four partitions, two 12 um channels
-and the spine with its margins) and 310 um tall (two rows and 60 um of bands
-and channel).
+the link and sample pins spread over the whole edge. Every wire that reaches
+a strip arrives through a band or the row channel, 63 um of the strip's
+height, and then runs along the strip to its register and pin, so the strip
+is sized by those vertical wires: at 6 um the east strip's vertical tracks
+were 91% used at global routing (run ``shaper_route_3``), at 14 um 59%
+(``shaper_route_5``). Repair buffers on wires that cross a partition's
+column stand in the corridors, not in the column channels, since the wire
+can only cross there. ``clk`` and ``rst_n`` enter on the south edge at the
+spine, and the scan ports on the north and south edges within the spine.
+With partitions of 59.13 by 124.74 um, the top is 326.6 um wide (two 14 um
+strips, four partitions, two 12 um channels and the spine with its margins)
+and 312.7 um tall (two rows and 63 um of bands and channel).
 
 Clocking
 --------

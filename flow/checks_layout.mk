@@ -43,6 +43,10 @@ checks-layout-bad:
 	$(CHECKS_OPENROAD) scripts/targets/slvt_share.tcl >$(CHECKS_BAD)/slvt_share_none.log 2>&1
 	grep -q 'SLVT_PREEQ_DB (.*none.odb) is not set or not readable' $(CHECKS_BAD)/slvt_share_none.log
 
+	! python3 flow/txs_shaper/guide_usage.py build/txs_shaper/log/2_1_floorplan.log tests/cases/guide_bad.guide \
+		>$(CHECKS_BAD)/guide_usage.log 2>&1
+	grep -q 'guide_bad.guide line 7 is not a guide' $(CHECKS_BAD)/guide_usage.log
+
 	CHECK_GOOD_DB=$(CHECKS_BAD_SHAPER_DB) CHECK_BAD_DB=$(CHECKS_BAD)/channel_shaper.odb \
 	$(CHECKS_OPENROAD) tests/cases/channel_bad.tcl >$(CHECKS_BAD)/channel_bad.log 2>&1
 	! CHANNEL_DB=$(CHECKS_BAD)/channel_shaper.odb \

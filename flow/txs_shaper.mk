@@ -182,6 +182,13 @@ $(SHAPER)/6_final.gds: $(SHAPER)/6_final.odb build/txs_preeq/6_final.gds
 	$(SHAPER_ROUTE_ORFS) do-gds
 	cp $(SHAPER_ORFS_RESULTS)/6_final.gds $@
 
+# routing use by part of the floorplan, from the global router's guides
+.PHONY: shaper-guide-usage
+shaper-guide-usage:
+	@mkdir -p $(SHAPER)/reports
+	python3 $(SHAPER_FLOW)/guide_usage.py $(SHAPER)/log/2_1_floorplan.log $(SHAPER_ORFS_RESULTS)/route.guide \
+		| tee $(SHAPER)/reports/guide_usage.txt
+
 # bump sources for sign-off
 # The generated lines must equal those in the sign-off configuration.
 .PHONY: shaper-bumps

@@ -144,6 +144,108 @@ Picture of the tree database (``doc/images/txs_shaper_tree.png``): the top's
 logic sits in the middle of the spine and spreads along the row channel,
 while the bands hold almost nothing. The east-west wiring follows the logic.
 
+Where the overflow was
+---------------------
+
+The CUGR guides of ``shaper_route_3`` were counted gcell by gcell (0.57 um),
+each layer against its tracks less the 25% adjustment, and summed over the
+parts of the floorplan. The horizontal layers were not the problem (3,471 of
+overflow in all, the row channel 74% used, the bands 19%); the vertical ones
+were (45,429): the east strip 91% used with 31,300 of overflow, the east
+column channel 79% with 4,779, the spine's middle 4,108 and the west strip
+2,886. Two causes:
+
+- The 6 um strips. Every sample wire reaches the east strip through the two
+  bands or the row channel, 63 um of its 312 um, and must then run along the
+  strip to its output register and pin; a 6 um strip has about 280 vertical
+  tracks after the adjustment.
+- Repair buffers in the column channels. ``repair_design`` buffers the long
+  wires from the spine to the strip on the straight line between them, over
+  the partitions, and the detailed placer moved each buffer to the nearest
+  free site, the column channel: 686 of the east channel's cells were such
+  ``BUFx12f`` wire buffers, and the wires ran up and down the channel to
+  reach them (``ret_data`` 24,052 um and the ``u_out`` buffer nets 44,200 um
+  of the channel's vertical guides).
+
+A net's CUGR route also showed what the overflow costs: with the strip full,
+CUGR sent some wires round the die. ``u_out/net9758`` (run
+``shaper_route_5``) leaves its buffer in the north band, runs west to the
+west strip, down it, east along the south band and up the east strip, about
+1,000 um for a 160 um span; its sink then arrives 2.4 ns late (184 fF).
+
+``shaper_route_4``
+------------------
+
+Strips of 14 um in place of 6 (die 326.592 by 312.660 um, 102,112 um2).
+Global routing: overflow 63,460 (from 81,755), 1,141,063 um. The east
+strip's vertical use fell to 54%, but the east column channel's rose to 86%:
+the repair buffers were still there. Tree: top registers 525.0 ps against
+the partitions' 526.1 ps at SS (gap 1.1 ps), 2,702 hold buffers, repair
+after the tree +0.67 ps setup and +12.0 ps hold (placement parasitics).
+
+``shaper_route_5``
+------------------
+
+As ``shaper_route_4``, and the detailed placement stage moves every buffer
+or inverter that stands over a partition's column, outside the corridors and
+not beside a partition pin, into a corridor at its own x: taken in order of
+y, 41% to each band and 18% to the row channel, by their heights. The first
+round moved 702, 313 and 702 buffers; the repair after legalization found
+1,239 slew violations on the longer wires and added 1,668 buffers, of which
+the second round moved 531, 238 and 531. 26,201 cells, 4,058 um2, 62.5% of
+the core with the partitions.
+
+======================================= ==================
+figure                                  value
+======================================= ==================
+top registers against partitions, SS    525.0 against 526.1 ps
+hold buffers after the tree             2,688
+setup, hold after the tree (estimate)   +0.74 ps, +11.78 ps
+CUGR overflow                           19,906
+CUGR wire length                        1,028,192 um
+nets whose guides exceed 600 um         38 (longest 1,114 um)
+setup WNS on CUGR's routes (estimate)   -2,362 ps, TNS -86.2 ns
+setup WNS on the guides (estimate)      +61.7 ps
+======================================= ==================
+
+By part of the floorplan, the vertical overflow fell to 11,193 and the
+horizontal to 1,877; the east column channel's vertical use fell from 86% to
+54% (overflow 74), the row channel's horizontal use from 75% to 61%. What is
+left: the east strip's middle (59% mean, 7,712, with M3 over its tracks
+while M5 and M7 keep room), the spine's middle (1,578) and the west strip at
+the row channel (2,206).
+
+The two setup figures differ because CUGR's own routes carry the detours of
+the 38 long nets, and the guides read back do not. The detailed router
+follows the guides, so the routed database decides.
+
+Detailed routing, first attempt (8 threads, at most 24 passes): the first
+pass took 37 minutes 50 seconds and left 20,017 violations (971,720 um of
+wire, nothing above M7), against 102,966 in ``shaper_route_3``::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    931      0    302      0    203      0     10      0
+  EOL                  0    100      0    181      0    196      0    175      0     28      0      1
+  Metal Spacing        7    115      0   2978      0    393      0   1108      0   1997      0      1
+  Recheck              3    909      0   1338      0    943      0    297      0    161      0     15
+  Short                0    192     27   1243     57    789     54    369     50    532      0      0
+  eolKeepOut           0   1305      0    463      0   1416      0    753      0    372      0      3
+
+M3 spacing leads, where the strips' vertical wires crowd. The second pass
+stood at 15,233 after 22 minutes (40%). At that pace the passes to
+convergence would not have ended within the session, so the run was stopped
+and started again on 14 threads with three passes.
+
+``shaper_route_6`` (trial)
+--------------------------
+
+Strips of 20 um (die 338.580 by 312.660 um), all else as ``shaper_route_5``,
+judged at global routing: overflow 23,808 (against 19,906), 1,077,213 um,
+15 nets over 600 um (longest 788 um), setup -1,082 ps on CUGR's routes. The
+east strip's vertical overflow fell from 7,712 to 4,935, but the spine's rose
+from 1,578 to 2,280 and the west column channel's from 50 to 415. Not
+taken: 14 um stands.
+
 Not run
 -------
 
