@@ -38,8 +38,10 @@ the plan, in which nothing was run.
        about 40 ps before the partition pins; nominal targets of 10 ps pin
        match, 30 ps partition skew, 15 ps for top registers.
      - own insertion and skew script on the assembled design
-       (``make clock-tree``); it passes its small cases but has not run on
-       extracted parasitics, because the top is not routed yet. Open
+       (``make clock-tree``); fails on run ``shaper_route_5``: 986.9 ps
+       insertion and 532.2 ps skew at SS with derates, at the far
+       partitions' tap macros, whose partition clock pins hang on leaf
+       buffers in the spine 90 um away (552 ps pin slew at FF). Open
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -48,9 +50,10 @@ the plan, in which nothing was run.
        pad. The plan states the power density.
      - sign-off drop at both levels with those sources, and the own sum
        (``make ir-sum``). The partition drops 0.51% (run
-       ``preeq_route_2``, limit 0.8%); the top's sources stand in its
-       sign-off configuration, generated from its grid, and its run is not
-       made yet. Open
+       ``preeq_route_2``, limit 0.8%); the top drops 3.135% on VDD and
+       2.786% on VSS against 2.2% (run ``shaper_route_5``), 3.614% added,
+       because the bump grid, taken from the first M9 straps, leaves the
+       east strip of the 326.6 um die 40 um from a VDD bump. Open
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -106,8 +109,10 @@ the plan, in which nothing was run.
      - the routed partition's views record 172.1 ps at SS and 101.3 ps
        at FF, pin to mean register (run ``preeq_route_2``; the budget
        plans 180 ps); the top tree is balanced to the SS figure (top
-       registers 10.3 ps ahead of the partitions' mean). Flat timing and
-       the per-instance port slack table: see the README for the run
+       registers 1.1 ps ahead of the partitions' mean after the tree, run
+       ``shaper_route_5``). The routed top breaks it at the far partitions'
+       clock pins (see R2): flat, 22 port groups at SS and 31 at FF are
+       negative (runs/port_slack_SS.rst and _FF.rst). Open
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.

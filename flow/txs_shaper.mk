@@ -123,6 +123,12 @@ shaper-image: $(SHAPER)/3_3_place.odb $(SHAPER)/4_cts.odb
 	IMAGE_DB=$(SHAPER)/4_cts.odb IMAGE=doc/images/txs_shaper_tree.png QT_QPA_PLATFORM=offscreen \
 	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
 
+.PHONY: shaper-image-routed
+shaper-image-routed: $(SHAPER)/6_final.odb
+	@mkdir -p doc/images
+	IMAGE_DB=$< IMAGE=doc/images/txs_shaper_routed.png IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	openroad -threads 2 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
+
 # clock tree, routing and GDS
 # The stock flow's stages take over from the placed database, as for the
 # partition.

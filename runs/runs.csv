@@ -11,3 +11,6 @@ shaper_place_4,txs_shaper,21183 cells and 8 routed partition views,detailed plac
 shaper_route_1,txs_shaper,21183 cells and 8 routed partition views,tree and CUGR global route (detailed route stopped: CUGR guides on M8 and M9),27727,,,-0.1,-0.1,,5.1,318 (CUGR),209935 at 30% of pass 1,shaper_routed.rst
 shaper_route_2,txs_shaper,21183 cells and 8 routed partition views,FastRoute global route (0 overflow with signals on M8 and M9; stopped),27727,,,-0.1,-0.1,,5.1,0 (M8 at 18.3%),,shaper_routed.rst
 shaper_route_3,txs_shaper,21183 cells and 8 routed partition views,detailed route pass 1 of 2 (second pass not finished),27727,,,-0.1,-0.1,,5.1,81755 (CUGR M2-M7),102966 after pass 1,shaper_routed.rst
+shaper_route_4,txs_shaper,21183 cells and 8 routed partition views,tree and CUGR global route (14 um strips),,,,0.7,,,12.0,63460 (CUGR M2-M7),,shaper_routed.rst
+shaper_route_5,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (three detailed passes),29401,4352,62.5,-2134.8,-104331.4,-159.1,-221.3,19906 (CUGR M2-M7),238 router markers; 72 shorts at sign-off,shaper_routed.rst
+shaper_route_6,txs_shaper,21183 cells and 8 routed partition views,trial to CUGR global route (20 um strips),,,,,,,,23808 (CUGR M2-M7),,shaper_routed.rst

@@ -236,6 +236,66 @@ stood at 15,233 after 22 minutes (40%). At that pace the passes to
 convergence would not have ended within the session, so the run was stopped
 and started again on 14 threads with three passes.
 
+Detailed routing, second attempt (14 threads, three passes, commit
+d9eb6eb): 20,017, 2,816 and 238 violations after the passes, the third in
+5 minutes 34 seconds, 970,686 um of wire. The third pass's pace shows that
+further passes would have been short; the cap was set before it was known.
+Of the 238, 128 are M6 shorts and 59 M3 spacing::
+
+  Viol/Layer          M2     M3     V3     M4     M5     M6
+  CutSpcTbl            0      0      1      0      0      0
+  EOL                  0      1      0      0      0      0
+  Metal Spacing        0     59      0      0      1      1
+  Recheck             12     12      0      9      2      0
+  Short                0      8      0      1      0    128
+  eolKeepOut           0      0      0      3      0      0
+
+Fill, extraction, the final report and the GDS merge with the partitions'
+GDS followed. The flow's own drop analysis (bump-free, fed over all M9
+straps) read 0.96% on VDD.
+
+Sign-off run (``signoff run signoff/txs_shaper.toml -j 12 --record``):
+SIGNOFF FAIL, 22 passed; failed routing, ir, drc, lvs, slack, clocks and
+electrical, each now a row in signoff/pending. The lines::
+
+  FAIL  slack   setup/func/SS: -2.1348 ns, u_return/ret_data[326]$_DFF_P_/QN to
+                u_out/smp_data[326]$_SDFF_PN0_/D; 645 of 10670 endpoints miss
+                hold/func/FF: -0.22126 ns, u_window/win_data[580]$_DFF_P_/QN to
+                u_preeq_4/win_data[100]; 833 of 10669 endpoints miss
+  FAIL  clocks  port_skew/func/SS/clk: 0.15181 ns (at most 0.05),
+                u_link/link_data[196]$_DFF_P_/CLK at 0.6743, mean 0.5224
+  FAIL  ir      drop/VDD: 3.1352 % (at most 2.2), 19.8 mV at wire11213 (322.434, 179.55)
+                drop/VSS: 2.7863 % (at most 2.2), 17.6 mV at hold14677 (0.783, 139.32)
+  FAIL  lvs     shorts: 3 shorts: VDD to VSS to eq_data[1016] to eq_data[156], ...
+  FAIL  drc     rule/V6.S.1-2-3: 68648 of 'Min. spacing between V6 : 45nm'
+                (on 212 of the die's 1056 windows)
+  PASS  power   239.84 mW (macro power from the specification: estimate)
+
+Diagnosis, read from the reports and the database:
+
+- Setup: the failing paths run through the wires that CUGR sent round the
+  die (``u_out/net9758`` and the like); the detailed router followed their
+  guides. The same wires break the slew limit (1,800 pins at SS).
+- Hold into the far partitions: the tree builder put the clock pins of
+  ``u_preeq_0``/``_3`` and ``u_preeq_4``/``_7`` on one leaf buffer each in
+  the spine, 90 um from either pin. That wire must go round the near
+  partition, so the routed net carries 85.6 fF and the pin of ``u_preeq_4``
+  sees 552 ps of slew and 184 ps of wire delay at FF; the partition's
+  registers are clocked late and the top's launch is early. The same pins
+  give the clock-tree check's 986.9 ps insertion and 532.2 ps skew.
+- Port skew: the west strip's link registers are clocked 150 ps after the
+  mean, at the end of long leaf branches.
+- Drop: the 50 um bump grid still starts from the first M9 straps of the 6
+  um floorplan; with the wider die the east strip is 40 um from a VDD bump.
+- Deck: the top grid's M2-to-M7 via stacks have no ``-cut_pitch`` on V6.
+
+Own checks on this run: flat timing fails (func SS setup -2,134.8 ps, hold
+-280.5 ps; FF -1,477.5 and -269.0 ps); the port slack table by instance is
+in runs/port_slack_SS.rst and _FF.rst (22 and 31 negative groups flat);
+clock tree fails (986.9 ps, 532.2 ps); IR sum fails (VDD 3.614%, VSS
+3.298%); scan shift passes through all 52 chains of the routed top (4,789
+own flops and 8 x 1,403); SLVT share 5.91% whole; channel widths pass.
+
 ``shaper_route_6`` (trial)
 --------------------------
 
@@ -249,8 +309,5 @@ taken: 14 um stands.
 Not run
 -------
 
-Detailed routing to the end, fill, extraction, GDS, the hand-off views of the
-top, ``signoff run`` on the top, and the own checks that need the routed top:
-flat timing, the port slack table by instance, insertion and skew across both
-levels, the IR drop sum and the scan shift through the routed top. The top's
-scan chains were flushed on the placed database (52 chains, 16,013 flops).
+The hand-off views of the top (``make shaper-views``), a clean-up round of
+the router on the routed database, and any timing ECO.

@@ -10,14 +10,14 @@ partition, `txs_preeq`, each with its own tap store in four
 `fakeram7_64x28` macros.
 
 <img src="doc/images/txs_preeq_routed.png" width="160" alt="routed partition">
-<img src="doc/images/txs_shaper_tree.png" width="320" alt="top level with its clock tree">
+<img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
 The design is **not signed off**. The partition is: `signoff run` gave
 SIGNOFF PASS on its routed database (run `preeq_route_2`, commit 47ce7ae's
-flow). The top is placed, its clock tree is built and repaired, and its
-routing was running again when this was written; its detailed routing,
-GDS and sign-off run are not done (runs `shaper_place_4` and
-`shaper_route_1` to `_3`).
+flow). The top is routed to GDS with the partitions merged (run
+`shaper_route_5`, commit d9eb6eb's flow), and its whole sign-off run gave
+SIGNOFF FAIL: 22 checks passed, and routing, ir, drc, lvs, slack, clocks
+and electrical failed, each a row in signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -39,21 +39,23 @@ each partition by its Liberty view; flat timing reads both netlists.
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
 | partition output to scale | at most 8 cycles | 4 | `make power-loop` |
 | partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,255 placed and routed | `preeq_route_2` |
-| top cells | about 14,000 (size bar 21,000) | 19,259 counted by sign-off's size check (21,183 synthesized) | synthesis of `shaper_place_4` |
+| top cells | about 14,000 (size bar 21,000) | 19,259 counted by sign-off's size check (21,183 synthesized), 29,401 routed | `shaper_route_5` |
 | partition setup at SS, hold at FF | 0 | +15.1 ps, +4.4 ps (sign-off, extracted) | `preeq_route_2` |
 | partition clock, pin to mean register | 150 to 210 ps | 172.1 ps SS, 101.3 ps FF (views); skew 30.3 ps | `preeq_route_2` |
 | partition clock pin slew at TT | 60 ps | 56.9 ps | `preeq_route_2` |
 | partition IR drop | 0.8% | 0.51% | `preeq_route_2` |
 | partition utilization at start | 54% | 54.07% | `preeq_route_2` |
-| SLVT share | at most 28% | 5.93% whole design; 6.51% partition, 0.53% top (top's tree database) | `make slvt-share` |
+| SLVT share | at most 28% | 5.91% whole design; 6.51% partition, 0.68% top | `shaper_route_5`, `make slvt-share` |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | `make channel-widths` |
 | partition DRC, router | 0 | 0 and 0 | `preeq_route_2` |
-| top setup at SS, hold, after the tree | 0 | -0.13 ps, +5.08 ps (placement parasitics, estimate) | `shaper_route_1` |
-| top registers against the partitions' registers | within 15 ps | 10.3 ps ahead (516.4 against 526.7 ps at SS) | `shaper_route_1` |
-| clock insertion, skew across both levels | 595 ps, 100 ps | not measured on extracted parasitics | |
-| static IR drop, both levels added | 3% (0.8% + 2.2%) | partition 0.51%; top not run | `preeq_route_2` |
-| partition port slack alone, func | first budget | worst setup 63.6 ps at SS (`eq_data`), worst hold 33.9 ps at FF (`win_data`) | `preeq_route_2`, port slack script's alone column |
-| scan shift | every chain | partition 6 chains of 233 and 234 on the routed database; top 52 chains, 16,013 flops on the placed one | `make scan-shift-*` |
+| top setup at SS, hold at FF | 0 | -2,134.8 ps, -221.3 ps (sign-off, extracted; partitions by their views) | `shaper_route_5` |
+| top routing and deck | 0 | 238 router markers, 72 shorts at sign-off; V6 spacing in the grid's via stacks | `shaper_route_5` |
+| top registers against the partitions' registers | within 15 ps | 1.1 ps ahead after the tree (525.0 against 526.1 ps at SS, placement parasitics) | `shaper_route_5` |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 986.9 ps, 532.2 ps at SS with derates (far partitions' clock pins) | `shaper_route_5`, `make clock-tree` |
+| flat timing, func | 0 | setup -2,134.8 ps SS, hold -280.5 ps SS and -269.0 ps FF | `shaper_route_5`, `make flat-timing` |
+| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 3.614%, VSS 3.298% (top 3.135% and 2.786%) | `shaper_route_5`, `make ir-sum` |
+| partition port slack, func | first budget | alone: setup 63.6 ps SS (`eq_data`), hold 33.9 ps FF; flat by instance: 22 groups negative at SS, 31 at FF, worst -821.5 ps (runs/port_slack_SS.rst, _FF.rst) | `shaper_route_5`, `make port-slack` |
+| scan shift | every chain | partition 6 chains of 233 and 234; top 52 chains, 16,013 flops; both on routed databases | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
 
 The partition's sign-off run passed 27 checks; frozen, antenna (the kit has
@@ -62,7 +64,8 @@ Its deck ran on 36 of the die's 78 windows and did not judge 8,952 markers
 in 15 rules that stock blocks break too.
 
 Die outlines: the partition is 59.130 by 124.740 um (7,375.9 um2), the top
-310.608 by 312.660 um (97,115 um2).
+326.592 by 312.660 um (102,112 um2), with 14 um edge strips (doc/plan.rst,
+review finding D2).
 
 ## Closed and open
 
@@ -74,26 +77,30 @@ check), the partition from RTL to GDS with its hand-off views, and
 the own checks of the targets that sign-off does not judge, each with a bad
 case that fails.
 
+Done in this round: the top from the 14 um strip floorplan through the
+tree, routing (three detailed passes), fill and GDS, `signoff run` on it
+whole in both modes at SS, TT and FF, and the own checks on its routed
+database and extracted parasitics (run `shaper_route_5`).
+
 Open, each with its row in signoff/pending:
 
-- the top's detailed routing, fill, GDS and hand-off views, and `signoff
-  run` on the top. The top's own stages had left its database without
-  routing layers, so both global routers put signals on M8, M9 and the pad
-  layer over the power mesh, and the detailed router met 210,000 violations
-  in its first third (runs `shaper_route_1` and `shaper_route_2`). The
-  stage now reads the platform's layer settings. With them (run
-  `shaper_route_3`), CUGR leaves an overflow of 81,755 and the first
-  detailed routing pass 102,966 violations, led by shorts on M4 and M6 in
-  the corridors between the rows; the second pass had not ended at this
-  commit;
-- the own checks that need the routed top: flat timing, the port slack table
-  by instance, insertion and skew across both levels, the IR drop sum and
-  the scan shift through the routed top. Their scripts pass their small
-  cases; the partition-alone port slack is in the partition's run record,
-  and the top's chains were flushed on the placed database;
-- the corridors between the rows (review finding R10): the top's logic
-  gathers in the middle of the spine and along the row channel, which
-  carries 72 to 76% while the bands stay nearly empty.
+- the top's routing: 238 router markers after three passes (72 shorts at
+  sign-off, 128 of them M6 shorts with the partitions' supply pins), and
+  19,906 of global-route overflow left in the strips' and the spine's
+  middle (review findings R10, D2); 68,648 V6 spacing markers in the top
+  grid's M2-to-M7 via stacks;
+- the top's timing: setup -2,134.8 ps on wires that global routing sent
+  round the die, hold -221.3 ps into the far partitions, whose clock pins
+  hang on leaf buffers in the spine 90 um away (insertion 986.9 ps, skew
+  532.2 ps across both levels), port skew 151.8 ps on the link registers,
+  slew and capacitance limits; flat timing and the port slack table show
+  the same (first budget, runs/port_slack_SS.rst and _FF.rst);
+- the top's drop (3.135% VDD against 2.2%; 3.614% with the partition's):
+  the bump grid does not reach the east strip of the wider die;
+- the top's hand-off views (`make shaper-views`), not run in this round;
+- the mutants that sign-off's top run left alive (inverted `scan_en` at a
+  stripe's clock gate, a partition's `in_rst_n` stuck at 1), which need a
+  better test.
 
 ## Use
 
