@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 54% starting utilization, 59.130 x 124.740 um, with grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 7450.0

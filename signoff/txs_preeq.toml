@@ -1,7 +1,8 @@
 include = "signoff/txs_preeq.limits.toml"
 design = "designs/txs_preeq.json"
 
-# the locked planned size is twice the specification's 26,000 cells
+# the cell ceiling is twice the estimate of 26,000 cells, so the size check
+# also holds 1.5 times the estimate
 [limits]
 size_ratio = 0.75
 

@@ -51,3 +51,8 @@ max = 12.0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+# eight partition outlines, 12 um channels, spine, bands and edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 106000.0
