@@ -148,8 +148,8 @@ shaper-final: $(SHAPER)/6_final.odb
 shaper-gds: $(SHAPER)/6_final.gds
 
 $(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/cts_repair.tcl \
-		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/cts_repair.tcl \
+		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt $(SHAPER_ABSTRACT)/txs_preeq_latency_FF.txt
 
 $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
 	@mkdir -p $(SHAPER_ORFS_RESULTS)
@@ -161,7 +161,7 @@ $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
 # Global routing may end with overflow, which the run's log and congestion
 # report show before detailed routing starts from it.
 $(SHAPER)/5_1_grt.inputs: $(SHAPER)/4_cts.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS)
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/global_route.tcl
 
 $(SHAPER)/5_1_grt.odb: $(SHAPER)/5_1_grt.inputs
 	$(SHAPER_ROUTE_ORFS) do-5_1_grt
@@ -170,8 +170,11 @@ $(SHAPER)/5_1_grt.odb: $(SHAPER)/5_1_grt.inputs
 $(SHAPER)/5_route.inputs: $(SHAPER)/5_1_grt.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS)
 
+# the detailed router takes the whole machine
+SHAPER_ROUTE_THREADS = 12
+
 $(SHAPER)/5_route.odb: $(SHAPER)/5_route.inputs
-	$(SHAPER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SHAPER_ORFS_RESULTS)/5_route.odb $@
 
 $(SHAPER)/6_final.inputs: $(SHAPER)/5_route.odb FORCE

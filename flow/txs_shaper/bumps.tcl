@@ -1,6 +1,3 @@
-# Writes the [power] sources of signoff/txs_shaper.toml: each rail has a
-# 16 um bump every 50 um in x and y, and each bump feeds the M9 strap of its
-# net beneath it at three points.
 read_db $::env(BUMPS_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -27,19 +24,32 @@ foreach net {VDD VSS} {
 }
 
 # bumps
-# VDD bumps stand on every other VDD strap from the first, VSS bumps on every
-# other VSS strap, half a pitch higher, so each rail keeps 50 um both ways
+# columns and rows are counted from the die's centre, so the outer columns
+# stand over both strips. both rails share the columns, each bump on the
+# strap of its own net nearest the column, and VDD rows lie a quarter pitch
+# below the centre's rows and VSS rows a quarter above. a bump feeds its
+# strap at three points.
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+set columns [expr {int(floor($middle_x / $pitch))}]
 set lines {}
-foreach net {VDD VSS} y_start [list [expr {$pitch / 2}] $pitch] {
+foreach net {VDD VSS} shift [list [expr {-$pitch / 4}] [expr {$pitch / 4}]] {
   set points {}
   set bumps 0
-  set last_x -1e9
-  foreach x $straps($net) {
-    if { $x - $last_x < $pitch - 1.0 || $x - $pad / 2 < 0 || $x + $pad / 2 > $die_width } {
+  for { set column -$columns } { $column <= $columns } { incr column } {
+    set target [expr {$middle_x + $column * $pitch}]
+    set x [lindex $straps($net) 0]
+    foreach strap $straps($net) {
+      if { abs($strap - $target) < abs($x - $target) } {
+        set x $strap
+      }
+    }
+    if { abs($x - $target) > $pad / 2 || $x - $pad / 2 < 0 || $x + $pad / 2 > $die_width } {
       continue
     }
-    set last_x $x
-    for { set y $y_start } { $y + $pad / 2 <= $die_height } { set y [expr {$y + $pitch}] } {
+    set y [expr {$middle_y + $shift}]
+    set y [expr {$y - $pitch * floor(($y - $pad / 2) / $pitch)}]
+    for {} { $y + $pad / 2 <= $die_height } { set y [expr {$y + $pitch}] } {
       incr bumps
       foreach dy {-6.0 0.0 6.0} {
         lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]

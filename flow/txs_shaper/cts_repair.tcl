@@ -11,56 +11,99 @@ read_sdc $::env(TXS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# top registers against the partitions' registers
+# register groups against the partitions' registers
 # A partition's registers see its pin's arrival plus the latency that its
-# view records. The tree builder balances the pins against the top's own
-# registers, so the register tree's root gets buffers while the top's mean
-# register arrival is more than 14 ps ahead of the partitions' mean; a
-# BUFx12 adds about 28 ps.
-set fid [open $::env(TXS_PARTITION_LATENCY)]
-set partition_latency [string trim [read $fid]]
-close $fid
-proc partition_register_mean {latency} {
-  set total 0.0
-  set pins [get_pins u_preeq_*/clk]
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
-    set total [expr {$total + [sta::time_sta_ui $arrival]}]
+# view records. Each tap's root takes a BUFx12 (about 28 ps) while its
+# group's mean register arrival at the slow corner is more than 14 ps ahead
+# of the partitions' mean.
+proc read_latency {path} {
+  set fid [open $path]
+  set latency [string trim [read $fid]]
+  close $fid
+  return $latency
+}
+set partition_latency [dict create slow [read_latency $::env(TXS_PARTITION_LATENCY)] \
+  fast [read_latency $::env(TXS_PARTITION_LATENCY_FAST)]]
+set block [ord::get_db_block]
+set delay_buffers {}
+for {set round 0} {$round < 8} {incr round} {
+  set pin_arrivals [partition_pin_arrivals]
+  set partition_mean [expr {[mean [lmap {pin corners} $pin_arrivals {dict get $corners slow}]] \
+    + [dict get $partition_latency slow]}]
+  set added 0
+  dict for {group corners} [group_arrivals] {
+    set gap [expr {$partition_mean - [mean [dict get $corners slow]]}]
+    puts [format "cts: round %d, %s registers %.1f ps ahead of the partitions' %.1f" $round $group $gap $partition_mean]
+    if {$gap > 14.0} {
+      set tap [$block findInst clk_tap_$group]
+      set name clk_delay_${group}_[llength [lsearch -all $delay_buffers clk_delay_${group}_*]]
+      lassign [$tap getLocation] x y
+      clock_buffer $name BUFx12_ASAP7_75t_R $x $y [clock_loads clk_tap_$group]
+      lappend delay_buffers $name
+      incr added
+    }
   }
-  return [expr {$total / [llength $pins] + $latency}]
-}
-set register_root ""
-foreach net [get_nets -quiet clk_regs*] {
-  set register_root [get_full_name $net]
-}
-if {$register_root eq ""} {
-  error "cts: no register tree root net clk_regs"
-}
-set added 0
-while {1} {
-  set top_mean [mean_clock_arrival clk slow]
-  set partition_mean [partition_register_mean $partition_latency]
-  set gap [expr {$partition_mean - $top_mean}]
-  puts [format "cts: top registers %.1f ps, partition registers %.1f ps (pins plus %.1f), gap %.1f ps" \
-    $top_mean $partition_mean $partition_latency $gap]
-  if {$gap <= 14.0 || $added >= 20} {
+  if {!$added} {
     break
   }
-  insert_buffer -net $register_root -buffer_cell BUFx12_ASAP7_75t_R -buffer_name txs_clock_delay_$added
-  incr added
   estimate_parasitics -placement
 }
-puts "cts: $added delay buffers at the register tree's root"
+puts "cts: [llength $delay_buffers] delay buffers at the taps"
+foreach name [concat $delay_buffers [lmap group [lsort -unique [dict values $::clock_groups]] {string cat clk_tap_ $group}]] {
+  [$block findInst $name] setDoNotTouch 1
+}
 report_clock_skew
 
 # repair at both corners
 repair_design
 repair_timing_helper
 detailed_placement
+foreach name $delay_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# arrival table
+# Partition registers are their pin's arrival plus the view's latency, and
+# each group's gap is its mean against theirs.
+set pin_arrivals [partition_pin_arrivals]
+set group_arrivals [group_arrivals]
+set lines [list [format "%-22s %5s %8s %8s %8s %8s %8s %8s %8s %8s" branch sinks \
+  "SS mean" "SS min" "SS max" "SS gap" "FF mean" "FF min" "FF max" "FF gap"]]
+dict for {pin corners} $pin_arrivals {
+  set row [format "%-22s %5d" $pin 1]
+  foreach corner {slow fast} {
+    set time [dict get $corners $corner]
+    append row [format " %8.1f %8.1f %8.1f %8s" $time $time $time ""]
+  }
+  lappend lines $row
+}
+set row [format "%-22s %5s" "partition registers" ""]
+foreach corner {slow fast} {
+  set times [lmap {pin corners} $pin_arrivals {dict get $corners $corner}]
+  set register_mean($corner) [expr {[mean $times] + [dict get $partition_latency $corner]}]
+  append row [format " %8.1f %8.1f %8.1f %8s" $register_mean($corner) \
+    [expr {[tcl::mathfunc::min {*}$times] + [dict get $partition_latency $corner]}] \
+    [expr {[tcl::mathfunc::max {*}$times] + [dict get $partition_latency $corner]}] ""]
+}
+lappend lines $row
+dict for {group corners} $group_arrivals {
+  set row [format "%-22s %5d" $group [llength [dict get $corners slow]]]
+  foreach corner {slow fast} {
+    set times [dict get $corners $corner]
+    append row [format " %8.1f %8.1f %8.1f %8.1f" [mean $times] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [expr {[mean $times] - $register_mean($corner)}]]
+  }
+  lappend lines $row
+}
+set report [open $::env(REPORTS_DIR)/4_cts_clock_arrivals.rpt w]
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report

@@ -133,6 +133,19 @@ foreach inst $partitions {
   }
 }
 
+# M6 keep-out beside the partitions
+# The partitions' M6 supply straps end at both side edges as pins. The router
+# ran M5 wires along a partition's edge and landed vias whose M6 shapes
+# reached into the pin there (128 M6 shorts with VDD and VSS in run
+# shaper_route_5), so M6 keeps a 0.2 um band clear beside each side edge.
+set keep_out [ord::microns_to_dbu 0.2]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $keep_out}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + $keep_out}] [$box yMax]
+}
+
 # outlines as built
 proc edges { inst } {
   set box [$inst getBBox]
@@ -180,8 +193,60 @@ foreach port [get_ports {scan_in* scan_out*}] {
   }
   lappend ${side}_scan [get_name $port]
 }
-set_io_pin_constraint -pin_names [concat [port_names enc_*] [port_names fmt_req_*]] -region left:*
-set_io_pin_constraint -pin_names [port_names smp_*] -region right:*
+
+# link and sample pins
+# The pin placer gathered these near the row channel (samples over 144 um of
+# the east edge, link data over 48 um of the west), and the strips overflowed
+# there. Each row's samples now take the half of the east edge beside it, in
+# the order of the partition pins they come from, so a sample wire leaves its
+# corridor near its own pin. The link pins spread over the whole west edge,
+# control pins at the middle.
+proc edge_pins { names x_side y_low y_high } {
+  set step [expr {($y_high - $y_low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 ? "M6" : "M4"}]
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    place_pin -pin_name $name -layer $layer -location [list $x_side [expr {$y_low + ($index + 0.5) * $step}]] \
+      -pin_size [list 0.24 $width] -force_to_die_boundary
+    incr index
+  }
+}
+set pin_margin 1.0
+set edge_middle [expr {$die_height / 2}]
+foreach row {upper lower} {
+  set sources($row) {}
+}
+foreach inst $partitions {
+  set row [expr {[lindex [edges $inst] 1] > $edge_middle ? "upper" : "lower"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![regexp {^eq_data\\?\[(\d+)\\?\]$} [$net getName] -> bit] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend sources($row) [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] "smp_data\[$bit\]"]
+  }
+}
+if { [llength $sources(upper)] + [llength $sources(lower)] != [llength [get_ports smp_data*]] } {
+  error "floorplan: [llength $sources(upper)] + [llength $sources(lower)] partition sources for [llength [get_ports smp_data*]] sample pins"
+}
+set order(upper) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $sources(upper)]] { lindex $entry 2 }]
+set order(lower) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $sources(lower)]] { lindex $entry 2 }]
+set upper [concat [port_names {smp_valid smp_frame}] $order(upper)]
+edge_pins $order(lower) $die_width $pin_margin $edge_middle
+edge_pins $upper $die_width $edge_middle [expr {$die_height - $pin_margin}]
+
+set link_data [lmap bit [lsort -integer [lmap port [get_ports enc_data*] {
+  regexp {\[(\d+)\]} [get_name $port] -> bit
+  set bit
+}]] { string cat "enc_data\[" $bit "\]" }]
+set half [expr {[llength $link_data] / 2}]
+set link [concat [lrange $link_data 0 [expr {$half - 1}]] [port_names {enc_valid enc_type fmt_req_valid fmt_req_format}] \
+  [lrange $link_data $half end]]
+edge_pins $link 0 $pin_margin [expr {$die_height - $pin_margin}]
+puts "floorplan: sample pins [llength $order(lower)] south and [llength $upper] north of the middle, [llength $link] link pins"
+
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
   -region bottom:[expr {$spine_middle - 2.0}]-[expr {$spine_middle + 2.0}]
 set_io_pin_constraint -pin_names $south_scan -region bottom:[expr {$spine_west + 3.0}]-[expr {$spine_east - 3.0}]

@@ -7,7 +7,8 @@ Reads the partitions' outlines and the strip fences from the floorplan
 stage's log, and the guides that global routing wrote (one box a line:
 x0 y0 x1 y1 layer, in database units, under each net's name). Each guide box
 counts one wire in every gcell that it covers on its layer. A gcell's
-capacity on a layer is its tracks less the global router's 25% adjustment.
+capacity on a layer is its tracks less the global router's adjustment for
+that layer, as global_route.tcl sets it.
 Prints, for each part (strips, bands, row channel, spine, column channels),
 the mean use and the overflow of the horizontal and vertical layers, and the
 nets whose guides are longest, which show the router's detours. Any line
@@ -21,7 +22,7 @@ import numpy
 
 GCELL = 570  # database units, as the global router's log gives
 DBU = 1000
-ADJUSTMENT = 0.25
+ADJUSTMENT = {"M2": 0.6, "M3": 0.5, "M4": 0.2, "M5": 0.05, "M6": 0.1, "M7": 0.05}
 PITCH = {"M2": 36, "M3": 36, "M4": 48, "M5": 48, "M6": 64, "M7": 64}
 HORIZONTAL = ("M2", "M4", "M6")
 VERTICAL = ("M3", "M5", "M7")
@@ -94,7 +95,7 @@ def main():
                 sys.exit(f"guide_usage: {sys.argv[2]} line {number} is not a guide: {line.strip()}")
     if not length:
         sys.exit(f"guide_usage: {sys.argv[2]} holds no guides")
-    capacity = {layer: GCELL / PITCH[layer] * (1 - ADJUSTMENT) for layer in PITCH}
+    capacity = {layer: GCELL / PITCH[layer] * (1 - ADJUSTMENT[layer]) for layer in PITCH}
     horizontal = sum(use[layer] for layer in HORIZONTAL)
     vertical = sum(use[layer] for layer in VERTICAL)
     h_capacity = sum(capacity[layer] for layer in HORIZONTAL)

@@ -27,16 +27,39 @@ set pitch [expr {round(($east - $west) / $count * 1000) / 1000.0}]
 set offset [expr {$west - $pair / 2 - [ord::dbu_to_microns [$core xMin]]}]
 puts [format "power: M7 pairs every %.3f um from %.3f um" $pitch [expr {$west - $pair / 2}]]
 
+# M8 and M9 mesh
+# each net has a strap every third of the 50 um bump pitch, and the lattice is
+# mirrored about the die's centre with VDD and VSS swapped, so the bumps of
+# both rails stand on straps of their own net over crossings of that net, out
+# to both strips. the straps stay under the 1.805 um width from which the kit
+# asks for two cuts
+set mesh_width 1.8
+set mesh_pitch [expr {50.0 / 3}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set die [$block getDieArea]
+set die_middle_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set die_middle_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+proc first_strap { middle shift low } {
+  global mesh_pitch mesh_width
+  set first [expr {$middle + $shift}]
+  set first [expr {$first - $mesh_pitch * floor(($first - $low - $mesh_width / 2) / $mesh_pitch)}]
+  return [expr {$first - $low}]
+}
+
 # standard cells and mesh
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap -spacing $strap -pitch $pitch -offset $offset -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [first_strap $die_middle_y [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core yMin]]] -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [first_strap $die_middle_x [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core xMin]]] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
+
+# the stacks' default V6 arrays stand 34 nm apart, under the deck's 45 nm
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 
 # default M8 to M9 via arrays break the gds wire rules
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

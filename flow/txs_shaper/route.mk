@@ -14,6 +14,7 @@ export PRE_CTS_TCL = flow/txs_shaper/cts_setup.tcl
 export POST_CTS_TCL = flow/txs_shaper/cts_repair.tcl
 export TXS_FLOW_SDC = constraints/txs_shaper_flow.sdc
 export TXS_PARTITION_LATENCY = $(SHAPER_ABSTRACT_DIR)/txs_preeq_latency_SS.txt
+export TXS_PARTITION_LATENCY_FAST = $(SHAPER_ABSTRACT_DIR)/txs_preeq_latency_FF.txt
 # Leaves of 16 sinks within 30 um on BUFx8, as the partition's clock slew at
 # TT asked for, and BUFx12 and BUFx16f above them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
@@ -29,20 +30,17 @@ export MAX_ROUTING_LAYER = M7
 # The top's own stages left the database without routing layers, and both
 # global routers then used M8, M9 and the pad layer over the power mesh (CUGR
 # guides there, FastRoute 18% of M8); the detailed router met 210,000
-# violations in its first third. The platform's layer settings are read
-# before global routing. CUGR ends in a minute where FastRoute took 17, and
-# routes no increments, so the repair after global routing is left out and
-# the repair after the tree stands.
-export PRE_GLOBAL_ROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+# violations in its first third. The layers and their adjustments are set
+# before global routing (global_route.tcl). CUGR ends in a minute where
+# FastRoute took 17, and routes no increments, so the repair after global
+# routing is left out and the repair after the tree stands.
+export PRE_GLOBAL_ROUTE_TCL = flow/txs_shaper/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The router stops after its third pass, and the markers left stand in the
-# sign-off run. With global routing still over capacity (19,906 at 14 um
-# strips) the first pass took 38 minutes on 8 threads and left 20,017
-# violations, and the second was a third done after 13 more, so passes up
-# to convergence did not fit a working session.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router runs to its stock end. In run shaper_route_5, from 19,906 of
+# global overflow, three passes left 20,017, 2,816 and 238 violations, the
+# third in under six minutes.
 export SKIP_REPORT_METRICS = 1
 
 # final report and GDS

@@ -1,0 +1,80 @@
+# clock buffer
+# The buffer takes over the loads, which share one net, and is placed with
+# its center at x y (dbu). Its output net is named like the buffer.
+proc clock_buffer {name cell x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set input [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# input pins on a net
+proc clock_loads {name} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# arrivals at the partition clock pins
+# ps by pin and corner, midway between early and late
+proc partition_pin_arrivals {} {
+  # the path iterator reads arrivals only once timing is up to date
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins u_preeq_*/clk] {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+      dict set arrivals [get_full_name $pin] $corner [sta::time_sta_ui $time]
+    }
+  }
+  return $arrivals
+}
+
+# register arrivals by group
+# ps lists by group and corner, for the registers named in ::clock_groups
+proc group_arrivals {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies clk] {
+    set name [get_full_name $pin]
+    if {![dict exists $::clock_groups $name]} continue
+    set group [dict get $::clock_groups $name]
+    dict for {corner time} $corners {
+      lappend times($group,$corner) [sta::time_sta_ui $time]
+    }
+  }
+  set arrivals {}
+  foreach key [lsort [array names times]] {
+    lassign [split $key ,] group corner
+    dict set arrivals $group $corner $times($key)
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# mean of the pins' positions along x or y (dbu)
+proc clock_center {iterms axis} {
+  set total 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set total [expr {$total + [set $axis]}]
+  }
+  return [expr {int($total / [llength $iterms])}]
+}
