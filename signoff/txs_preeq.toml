@@ -23,6 +23,12 @@ sdc = ["constraints/txs_preeq_shift.sdc"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+# the partition at its own ports, resets of the partition alone among them
+[[extra_bench]]
+top = "partition_tb"
+files = ["tb/txs_pkg.sv", "tests/partition/partition_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2", "+test=reset +seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
