@@ -121,7 +121,7 @@ shaper-image: $(SHAPER)/3_3_place.odb $(SHAPER)/4_cts.odb
 	IMAGE_DB=$(SHAPER)/3_3_place.odb IMAGE=doc/images/txs_shaper_placed.png QT_QPA_PLATFORM=offscreen \
 	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
 	IMAGE_DB=$(SHAPER)/4_cts.odb IMAGE=doc/images/txs_shaper_tree.png QT_QPA_PLATFORM=offscreen \
-	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/image.tcl
+	openroad -threads 4 -no_splash -gui -exit $(SHAPER_FLOW)/tree_image.tcl
 
 .PHONY: shaper-image-routed
 shaper-image-routed: $(SHAPER)/6_final.odb
@@ -167,21 +167,38 @@ $(SHAPER)/5_1_grt.odb: $(SHAPER)/5_1_grt.inputs
 	$(SHAPER_ROUTE_ORFS) do-5_1_grt
 	cp $(SHAPER_ORFS_RESULTS)/5_1_grt.odb $@
 
-$(SHAPER)/5_route.inputs: $(SHAPER)/5_1_grt.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS)
-
-# the detailed router takes the whole machine
+# The detailed router takes the whole machine, and stops after six passes.
+# In run shaper_route_7 passes 0 to 6 left 19,400, 4,869, 4,177, 1,702,
+# 1,494, 1,419 and 1,365 violations, the later ones about 3 minutes each and
+# mostly M6 shorts at the partitions' side edges, which more passes did not
+# clear.
 SHAPER_ROUTE_THREADS = 12
+SHAPER_ROUTE_PASSES = 6
+
+$(SHAPER)/5_route.inputs: $(SHAPER)/5_1_grt.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) <(echo passes $(SHAPER_ROUTE_PASSES))
 
 $(SHAPER)/5_route.odb: $(SHAPER)/5_route.inputs
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SHAPER_ORFS_RESULTS)/5_route.odb $@
 
+# The final report runs twice. Between its runs, slew, capacitance, setup and
+# hold are repaired against its extracted parasitics; new and resized cells
+# are legalized around locked neighbours, their nets routed again, and the
+# router clears what it left.
 $(SHAPER)/6_final.inputs: $(SHAPER)/5_route.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl $(SHAPER_FLOW)/eco.tcl \
+		<(echo passes $(SHAPER_ROUTE_PASSES))
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
+	cp $(SHAPER)/5_route.odb $(SHAPER_ORFS_RESULTS)/5_route.odb
 	$(SHAPER_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_before_eco.spef
+	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	@mkdir -p $(SHAPER)/reports
+	cp $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
 	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef

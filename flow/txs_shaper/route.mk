@@ -38,9 +38,6 @@ export PRE_GLOBAL_ROUTE_TCL = flow/txs_shaper/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The router runs to its stock end. In run shaper_route_5, from 19,906 of
-# global overflow, three passes left 20,017, 2,816 and 238 violations, the
-# third in under six minutes.
 export SKIP_REPORT_METRICS = 1
 
 # final report and GDS

@@ -1,0 +1,93 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc eco_summary { label } {
+  set line [format "eco: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  puts $line
+  return $line
+}
+
+# extracted parasitics
+# The final report's SPEF of this database is read for each corner.
+# Extraction in this session stopped with a segmentation fault at the next
+# command, so the report after the repair comes from the final report again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+puts $report [eco_summary before]
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# cells as routed
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+# unchanged cells are locked during legalization so that only new and
+# resized cells move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# hold repair stops with RSZ-0060 at its buffer limit; what it placed stays
+# and the misses left are in the final report
+if { [catch { repair_timing -hold -hold_margin 5 -allow_setup_violations } message] } {
+  puts "eco: hold repair stopped: $message"
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires to changed cells
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { [dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] eq $now } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed new or changed cells, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+puts $report "eco: $changed new or changed cells, [dict size $nets] nets routed again"
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

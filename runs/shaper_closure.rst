@@ -1,0 +1,173 @@
+Top closure, first round
+========================
+
+These runs start from ``shaper_route_5`` (commit 4ea916c), whose sign-off
+misses were dominated by four causes found in its records: sample and link
+pins gathered near the row channel, the stock clock tree with the partition
+pins on spine leaf buffers, a bump grid laid for the older die, and the
+router's pin access beside the partitions' supply pins. Each was fixed at its
+cause, the fixes were judged at placement or global routing, and one run,
+``shaper_route_7``, took them all through detailed routing and sign-off.
+
+Edge pins
+---------
+
+The floorplan read back from ``shaper_route_5`` showed that the pin placer
+had put the 1,026 sample pins over 144 um of the east edge (y 97 to 241) and
+the 260 link pins over 48 um of the west edge (y 120 to 168), in no order
+against the partitions that drive them. Every sample wire then ran up or down
+the east strip from the corridor that it came through, which is where the
+strip's vertical overflow was.
+
+The floorplan stage now places these pins itself. Each row's samples take the
+half of the east edge beside it, ordered by the y of the partition pin that
+each sample comes from (``eq_data`` bit ``i`` feeds ``smp_data`` bit ``i``),
+with ``smp_valid`` and ``smp_frame`` at the middle. The link pins spread over
+the whole west edge in bit order, the four control pins at the middle. Pins
+alternate between M4 and M6, 0.30 um apart on the east edge and 1.20 um on
+the west.
+
+Judged by CUGR on the placed database, with every layer at the old 0.25
+adjustment:
+
+====================================== ==================== ============
+figure                                 ``shaper_route_5``   edge pins
+====================================== ==================== ============
+CUGR overflow                          18,267               14,765
+east strip vertical, mean use          57.6%                40.7%
+nets whose guides exceed 600 um        45                   2
+guide length                           938,801 um           875,982 um
+====================================== ==================== ============
+
+Layer adjustments
+-----------------
+
+Of the overflow left, counted gcell by gcell from the guides, M3 held most
+(12,984 in the spine's middle, 8,316 in the east strip) while M5 and M7 kept
+room (spine 40% and 19% of their tracks used), and M4 filled the row channel
+while M6 did not. CUGR assigns layers by the capacity that it is given, so
+fewer M2 and M3 tracks and more on M5 to M7 were tried on the same placed
+database:
+
+============================================== ============ ==============
+adjustments M2, M3, M4, M5, M6, M7             overflow     wire length
+============================================== ============ ==============
+0.25 on every layer                            14,765       22,309,313
+0.4, 0.6, 0.25, 0.25, 0.25, 0.25               18,136       24,523,727
+0.5, 0.45, 0.3, 0.15, 0.2, 0.15                5,259        23,721,814
+0.5, 0.45, 0.2, 0.15, 0.15, 0.15               3,639        23,058,900
+0.5, 0.4, 0.2, 0.1, 0.15, 0.1                  2,738        22,902,225
+0.6, 0.5, 0.25, 0.1, 0.15, 0.05                1,941        23,742,109
+0.7, 0.55, 0.25, 0.05, 0.1, 0.0                1,163        24,169,052
+0.6, 0.5, 0.2, 0.05, 0.1, 0.05                 1,344        23,269,814
+============================================== ============ ==============
+
+Wire length is as CUGR reports it, in its own units. The last row was
+taken, since its overflow is close to the lowest with 4% less wire. Taking
+M3 alone down (second row) made things worse. The settings are in
+flow/txs_shaper/global_route.tcl, which the congestion check reads too.
+
+Clock tree
+----------
+
+The tree is built by script (flow/txs_shaper/cts_setup.tcl and
+clock_tree.tcl) before the tree builder runs. A trunk of BUFx16f buffers
+climbs the spine from ``clk`` to a hub in the row channel; four column heads
+in the row channel drive one buffer beside each partition clock pin (2.8 to
+3.4 um away, driving that pin alone), so every partition branch has the same
+stage count; a trim loop then steps the sizes of the earliest and latest
+branches. Six tap nets take the top's registers by group (link registers,
+output registers, the clock gates, and the rest split by x into west, spine
+and east), and the tree builder runs only below the taps. After the tree,
+delay buffers at each tap's root bring its group's mean within about 14 ps of
+the partitions' register mean (pin arrival plus the view's 172.1 ps at SS).
+
+Arrivals after the tree, ``shaper_route_7``, placement parasitics, ps:
+
+==================== ====== ======== ======== ======== ======== ======== ========
+branch               sinks  SS mean  SS min   SS max   SS gap   FF mean  FF gap
+==================== ====== ======== ======== ======== ======== ======== ========
+partition pins       8      241.6    239.2    243.3             135.9
+partition registers         413.3    411.3    415.4             237.2
+link registers       258    408.5    404.8    424.7    -4.8     231.9    -5.3
+output registers     1,028  430.5    422.3    462.4    +17.2    249.1    +11.9
+clock gates          205    424.2    418.7    428.0    +10.9    233.8    -3.4
+spine                2,528  411.7    400.8    422.5    -1.5     231.8    -5.4
+west                 343    402.8    397.9    410.9    -10.5    225.6    -11.6
+east                 427    412.7    342.7    455.8    -0.6     244.8    +7.6
+==================== ====== ======== ======== ======== ======== ======== ========
+
+The stock tree of ``shaper_route_5`` had the partition pins from 232 to 552
+ps of slew apart and 2,688 hold buffers; this one adds 960. The east group's
+earliest register (342.7 ps) is ``u_return/ret_data[8]``, which the tree
+builder hung alone on an upper-level net of the east tap; in the trial on the
+older placement it read 66.3 ps of clock slew at TT (limit 60). It is not
+fixed in this run. Picture: doc/images/txs_shaper_tree.png (trunk and
+branches green, the builder's subtrees yellow).
+
+Power grid and bumps
+--------------------
+
+The M8 and M9 straps are now 1.8 um wide, one of each net every 16.667 um (a
+third of the bump pitch), mirrored about the die's centre, and the bump grid
+is counted from the centre: seven columns, each rail's bumps 50 um apart both
+ways, the outer columns over both strips. The M2-to-M7 via stacks take a cut
+pitch of 0.078 um, as the M6-to-M7 connection already did. On a trial copy of
+``shaper_route_5``'s routed database with the new grid, sign-off's ir check
+alone read VDD 1.432% and VSS 1.757% (limit 2.2%), against 3.135% and
+2.786%. A V6 check with the kit's deck on two clipped windows of the new grid
+found no V6.S.1-2-3 marker where the old grid had 2,555; it is a trial aid,
+and the sign-off DRC decides.
+
+Keep-out beside the partitions
+------------------------------
+
+The 128 M6 shorts of ``shaper_route_5`` lay within 0.03 to 0.22 um inside a
+partition's side edge, on the 0.032 um M6 pin rectangles where the
+partition's supply straps end: the router had run M5 wires along the edge and
+landed vias whose M6 shapes reached into them. The floorplan now keeps M6
+clear in a 0.2 um band beside each side edge of every partition. The
+partition's straps reach its edges only because they are drawn to the
+boundary; ending them short of the pin edge is the fix inside the partition,
+for its next build.
+
+``shaper_route_7``
+------------------
+
+Commit 243a9cb's flow, from synthesis. Placement: 26,143 cells, 62.5% of the
+core with the partitions; setup WNS -192.8 ps with ideal clocks on
+``u_link/link_type`` to ``u_fifo`` entries, repaired after the tree. After
+the tree (placement parasitics): setup +2.2 ps, hold +9.0 ps, 960 hold
+buffers. CUGR after the tree: overflow 2,614 (``shaper_route_5``: 19,906),
+longest guide 634 um (1,114 um).
+
+Detailed routing, first attempt (12 threads, to the stock end of 64
+passes)::
+
+  pass          0       1      2      3      4      5      6
+  violations    19,400  4,869  4,177  1,702  1,494  1,419  1,365
+
+Pass 0 took 28 minutes 43 seconds, pass 6 3 minutes 25 seconds. After pass 6
+the markers were::
+
+  Viol/Layer          M2     M3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0     11      0     20      0     17      0
+  EOL                  0      0     56      0      4      0     15      0      0
+  Metal Spacing        1      5     60      0    103      0     43      0      0
+  Rect Only            6      0     42      0    132      0      6      0      0
+  Short                0      4     80      2     68      9    485      2     13
+  eolKeepOut           1      0      9      0    126      0     39      0      6
+
+The M6 shorts lie at the partitions' side edges, both the pin edges and the
+back edges against the strips and channels: 150 with the supply pins, 196
+with the new keep-out band and 144 with the partitions' obstructions (the
+pass-5 report). At the pin edges the wires reach up to 0.19 um into the
+partition, over the M4 pins, so the router reaches some pins from M6 through
+the abstract's obstruction where the horizontal approach is taken; at the
+back edges the band takes the outermost M5 vias' landing room in the crowded
+strips. The band therefore did not remove the cause, which is the
+partition's M6 straps drawn to its edges over its pin column; their fix is
+in the partition's grid, for its next build. At about 60 fewer markers a
+pass, the remaining 57 passes would have run some three hours, so the run
+was stopped and the router capped at six passes, with the final stage's
+repair and router round after it.

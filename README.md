@@ -19,6 +19,14 @@ flow). The top is routed to GDS with the partitions merged (run
 SIGNOFF FAIL: 22 checks passed, and routing, ir, drc, lvs, slack, clocks
 and electrical failed, each a row in signoff/pending with its figure.
 
+A second round, run `shaper_route_7` (record runs/shaper_closure.rst),
+rebuilds the top with placed edge pins, a designed clock tree, a power grid
+and bump plan counted from the die's centre, and new global-route layer
+adjustments. Its global routing ended with 2,614 of overflow against 19,906,
+and the partition pins' clock arrivals lie within 4.1 ps of each other at SS
+(placement parasitics). Its detailed routing and sign-off are not yet in
+this README, so the figures below are still those of `shaper_route_5`.
+
 ## RTL freeze
 
 The RTL is frozen at commit c6c0a55: rtl/ and models/ are unchanged since
@@ -98,9 +106,10 @@ Open, each with its row in signoff/pending:
 - the top's drop (3.135% VDD against 2.2%; 3.614% with the partition's):
   the bump grid does not reach the east strip of the wider die;
 - the top's hand-off views (`make shaper-views`), not run in this round;
-- the mutants that sign-off's top run left alive (inverted `scan_en` at a
-  stripe's clock gate, a partition's `in_rst_n` stuck at 1), which need a
-  better test.
+- mutants: a bench at the partition's own ports now kills a partition's
+  `in_rst_n` stuck at 1 and `load_valid` losing its reset (partition draw
+  30 of 30); inverted `scan_en` at a stripe's clock gate and `tap_load` held
+  high still survive, for the reason that tests/plan.rst gives.
 
 ## Use
 
