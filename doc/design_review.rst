@@ -41,7 +41,14 @@ the plan, in which nothing was run.
        (``make clock-tree``); fails on run ``shaper_route_5``: 986.9 ps
        insertion and 532.2 ps skew at SS with derates, at the far
        partitions' tap macros, whose partition clock pins hang on leaf
-       buffers in the spine 90 um away (552 ps pin slew at FF). Open
+       buffers in the spine 90 um away (552 ps pin slew at FF). The tree
+       is now built by script with a buffer beside each partition pin; in
+       run ``shaper_route_7`` the pins arrive within 4.1 ps of each other
+       and the register groups within 17.2 ps of the partitions' register
+       mean at SS (placement parasitics). Routed, ``make clock-tree``
+       reads 397.8 ps of insertion and 138.8 ps of skew, from u_return
+       registers that the tree builder hung on upper nets of the east tap.
+       Open
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -53,7 +60,11 @@ the plan, in which nothing was run.
        ``preeq_route_2``, limit 0.8%); the top drops 3.135% on VDD and
        2.786% on VSS against 2.2% (run ``shaper_route_5``), 3.614% added,
        because the bump grid, taken from the first M9 straps, leaves the
-       east strip of the 326.6 um die 40 um from a VDD bump. Open
+       east strip of the 326.6 um die 40 um from a VDD bump. The bump grid
+       and M8/M9 mesh are now counted from the die's centre; a trial on
+       ``shaper_route_5``'s routed database read 1.432% and 1.757%. The ir
+       check could not read ``shaper_route_7``'s netlist (a clock buffer
+       and its net shared a name). Open
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -135,7 +146,9 @@ the plan, in which nothing was run.
        read from the guides, the bands stood at 19% and the overflow was
        on the vertical layers of the strips and the column channels (D2).
        With D2's fix the row channel is 61% used and the bands 23 to 26%
-       (run ``shaper_route_5``); open until the top routes clean.
+       (run ``shaper_route_5``); open until the top routes clean. With the
+       edge pins placed by source and per-layer adjustments (D2), run
+       ``shaper_route_7`` ends global routing with 2,614 of overflow.
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -226,7 +239,13 @@ Later change
      - runs ``shaper_route_4`` and ``_5``: overflow 81,755 to 63,460 to
        19,906, the east strip's vertical use 59% and the column channel's
        54%; a 20 um strip (``shaper_route_6``) did not lower the total.
-       Open: the overflow left in the strip's and the spine's middle
+       Open: the overflow left in the strip's and the spine's middle. The
+       pin placer had put the sample pins over 144 um and the link pins
+       over 48 um beside the row channel; placed by source over whole edges
+       they cut the placed top's overflow from 18,267 to 14,765, and layer
+       adjustments that move vertical wires from M3 to M5 and M7 to 1,344
+       (runs/shaper_closure.rst); 2,614 after the tree (run
+       ``shaper_route_7``)
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

@@ -140,29 +140,29 @@ A register write sampled at edge e takes effect at edge e+1. A write to an
 address not listed is ignored. A field narrower than 32 bits takes the low
 bits of the data, and the clamps below apply to those bits.
 
-======= ================== ===== ======= =====================================
-address name               width reset   use
-======= ================== ===== ======= =====================================
-0x00    ``RUN``            1     0       request sequencer runs
-0x01    ``PATTERN_LO``     32    0       shadow pattern bits 31:0
-0x02    ``PATTERN_HI``     32    0       shadow pattern bits 63:32
-0x03    ``LENGTH``         7     8       shadow frame length in slots
-0x04    ``COMMIT``         --    --      any write commits the shadow set
-0x10    ``SCALE_QPSK``     8     200     QPSK scale
-0x11    ``SCALE_16QAM``    8     64      16QAM scale
-0x12    ``MIN_QPSK``       8     64      lowest QPSK scale that a trim sets
-0x13    ``MAX_QPSK``       8     251     highest QPSK scale that a trim sets
-0x14    ``MIN_16QAM``      8     16      lowest 16QAM scale that a trim sets
-0x15    ``MAX_16QAM``      8     82      highest 16QAM scale that a trim sets
-0x16    ``CLIP_HIGH_QPSK`` 15    32767   QPSK clip count above which the
-                                         scale is lowered
-0x17    ``CLIP_LOW_QPSK``  15    0       QPSK clip count below which the
-                                         scale is raised
-0x18    ``CLIP_HIGH_16QAM`` 15   32767   16QAM high threshold
-0x19    ``CLIP_LOW_16QAM`` 15    0       16QAM low threshold
-0x1A    ``TRIM_STEP``      8     1       scale change of one trim
-0x1B    ``TRIM_ENABLE``    1     0       trims are made
-======= ================== ===== ======= =====================================
+======= ==================== ===== ======= =====================================
+address name                 width reset   use
+======= ==================== ===== ======= =====================================
+0x00    ``RUN``              1     0       request sequencer runs
+0x01    ``PATTERN_LO``       32    0       shadow pattern bits 31:0
+0x02    ``PATTERN_HI``       32    0       shadow pattern bits 63:32
+0x03    ``LENGTH``           7     8       shadow frame length in slots
+0x04    ``COMMIT``           --    --      any write commits the shadow set
+0x10    ``SCALE_QPSK``       8     200     QPSK scale
+0x11    ``SCALE_16QAM``      8     64      16QAM scale
+0x12    ``MIN_QPSK``         8     64      lowest QPSK scale that a trim sets
+0x13    ``MAX_QPSK``         8     251     highest QPSK scale that a trim sets
+0x14    ``MIN_16QAM``        8     16      lowest 16QAM scale that a trim sets
+0x15    ``MAX_16QAM``        8     82      highest 16QAM scale that a trim sets
+0x16    ``CLIP_HIGH_QPSK``   15    32767   QPSK clip count above which the
+                                           scale is lowered
+0x17    ``CLIP_LOW_QPSK``    15    0       QPSK clip count below which the
+                                           scale is raised
+0x18    ``CLIP_HIGH_16QAM``  15    32767   16QAM high threshold
+0x19    ``CLIP_LOW_16QAM``   15    0       16QAM low threshold
+0x1A    ``TRIM_STEP``        8     1       scale change of one trim
+0x1B    ``TRIM_ENABLE``      1     0       trims are made
+======= ==================== ===== ======= =====================================
 
 A written ``LENGTH`` below 8 is stored as 8 and one above 64 as 64. A written
 scale, minimum or maximum above its format's ceiling (251 for QPSK, 82 for

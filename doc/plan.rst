@@ -53,22 +53,22 @@ closes the power-ratio loop.
 Pipeline
 ~~~~~~~~
 
-======= ======== =============================================================
-edge    level    work
-======= ======== =============================================================
-1       top      link input register (west strip)
-2       top      decode, match with the FIFO head, map by multiplexer
-3       top      window launch with the symbol -1 history, tap command (spine)
+======= ========= =============================================================
+edge    level     work
+======= ========= =============================================================
+1       top       link input register (west strip)
+2       top       decode, match with the FIFO head, map by multiplexer
+3       top       window launch with the symbol -1 history, tap command (spine)
 4       partition input registers
 5       partition macro access, window delay
 6       partition stripe tap registers load the macro output, window delay
 7       partition products and the first adder level
 8       partition final sum, rounding, saturation, clip count, output registers
-9       top      return capture (spine)
-10      top      output register (east strip), clip sum
-11      top      clip accumulators
-12      top      trim
-======= ======== =============================================================
+9       top       return capture (spine)
+10      top       output register (east strip), clip sum
+11      top       clip accumulators
+12      top       trim
+======= ========= =============================================================
 
 The latency from link to samples is 10 cycles for every format; two cycles
 of the 12-cycle limit are spare. Partition output (edge 8) to an updated
@@ -105,7 +105,7 @@ than a plain mapping (12,502 cells). The planned size of the top is
 therefore about 21,000 cells and of the whole block about 228,000.
 
 As placed, the partition core is 54.81 by 120.42 um and its outline 59.13 by
-124.74 um, at 54.07% utilization at start. The top is 310.6 by 312.7 um.
+124.74 um, at 54.07% utilization at start. The top is 326.6 by 312.7 um.
 
 Floorplan
 ---------
@@ -160,7 +160,14 @@ by 24 bits, which leaves more spare tracks. The north and south bands are each 2
 channel between the rows, 60 um in all, which leaves 10% of the usable
 tracks for clock branches and the reset tree. Strips of 14 um along the west
 and east edges carry the link input registers and the output registers, with
-the link and sample pins spread over the whole edge. Every wire that reaches
+the link and sample pins spread over the whole edge. The floorplan stage
+places these pins itself. Each row's samples take the half of the east edge
+beside it, in the order of the partition pins that drive them, with
+``smp_valid`` and ``smp_frame`` at the middle, and the link pins follow bit
+order over the whole west edge with the four control pins at the middle.
+Left to the pin placer, the samples had gathered over 144 um of the edge and
+the link pins over 48 um, beside the row channel (run ``shaper_route_5``).
+Every wire that reaches
 a strip arrives through a band or the row channel, 63 um of the strip's
 height, and then runs along the strip to its register and pin, so the strip
 is sized by those vertical wires: at 6 um the east strip's vertical tracks
@@ -194,6 +201,19 @@ skew, both levels               55 ps, about 75 ps with 5% derates on the
                                 unshared 200 ps (limit 100 ps)
 =============================== ==============================================
 
+The tree is built by script ahead of the tree builder. A trunk of BUFx16f
+buffers climbs the spine to a hub in the row channel. Four column heads in
+the row channel each drive the buffers of one column of partition clock
+pins, one buffer within 3.5 um of each pin, so every partition branch has
+the same stage count, and a trim of the branches' sizes matches the pin
+arrivals. The top's registers hang on six taps by group (link registers,
+output registers, the clock gates, and the rest by x into west, spine and
+east), the tree builder works only below the taps, and delay buffers at
+each tap's root bring its group's mean arrival to the partitions' register
+mean. In run ``shaper_route_7`` the pins arrived within 4.1 ps of each other
+at SS (placement parasitics) and the group means within 17.2 ps of the
+partitions' register mean.
+
 Skew is judged at SS with the 5% derates, early and late, on the unshared
 part of each path. The macros take their clock from their partition's
 register tree, not from a separate macro tree. Clock gates are ICG cells
@@ -205,7 +225,8 @@ Modes
 
 ``func`` runs at 1.0 GHz with ``scan_en`` held at 0 by case analysis.
 ``shift`` runs at 100 MHz with ``scan_en`` held at 1. Full scan uses SDFH
-flops, which have only QN, so every chain inverts. They are swapped in by a
+flops, which have only QN, so each flop passes its bit on inverted and a
+chain of odd length inverts. They are swapped in by a
 database script after synthesis because the flow's scan replacement fails on
 this kit. Every register is reset synchronously, since no scan flop of the
 kit has an asynchronous reset.

@@ -182,27 +182,32 @@ $(SHAPER)/5_route.odb: $(SHAPER)/5_route.inputs
 	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SHAPER_ORFS_RESULTS)/5_route.odb $@
 
-# The final report runs twice. Between its runs, slew, capacitance, setup and
-# hold are repaired against its extracted parasitics; new and resized cells
-# are legalized around locked neighbours, their nets routed again, and the
-# router clears what it left.
 $(SHAPER)/6_final.inputs: $(SHAPER)/5_route.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl $(SHAPER_FLOW)/eco.tcl \
-		<(echo passes $(SHAPER_ROUTE_PASSES))
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/5_route.odb $(SHAPER_ORFS_RESULTS)/5_route.odb
 	$(SHAPER_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_before_eco.spef
-	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	@mkdir -p $(SHAPER)/reports
-	cp $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
 	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef
 	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $@
+
+# repair on the routed top, not yet part of the chain
+# Slew, capacitance, setup and hold are repaired against the final report's
+# parasitics, new and resized cells legalized around locked neighbours, their
+# nets routed again, and the final report run again. In run shaper_route_7
+# the router's first pass after it met 14,464 violations on 2,751 rerouted
+# nets, and the round was stopped.
+.PHONY: shaper-eco
+shaper-eco: $(SHAPER)/6_final.odb
+	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_before_eco.spef
+	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	@mkdir -p $(SHAPER)/reports
+	cp $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
 
 $(SHAPER)/6_final.gds: $(SHAPER)/6_final.odb build/txs_preeq/6_final.gds
 	$(SHAPER_ROUTE_ORFS) do-gds

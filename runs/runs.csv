@@ -14,3 +14,4 @@ shaper_route_3,txs_shaper,21183 cells and 8 routed partition views,detailed rout
 shaper_route_4,txs_shaper,21183 cells and 8 routed partition views,tree and CUGR global route (14 um strips),,,,0.7,,,12.0,63460 (CUGR M2-M7),,shaper_routed.rst
 shaper_route_5,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (three detailed passes),29401,4352,62.5,-2134.8,-104331.4,-159.1,-221.3,19906 (CUGR M2-M7),238 router markers; 72 shorts at sign-off,shaper_routed.rst
 shaper_route_6,txs_shaper,21183 cells and 8 routed partition views,trial to CUGR global route (20 um strips),,,,,,,,23808 (CUGR M2-M7),,shaper_routed.rst
+shaper_route_7,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; repair round stopped),26143,4023,62.5,-529.3,-139798.0,-4.8,-12.7,2614 (CUGR M2-M7),1365 router markers; 2 LVS shorts,shaper_closure.rst

@@ -171,3 +171,77 @@ in the partition's grid, for its next build. At about 60 fewer markers a
 pass, the remaining 57 passes would have run some three hours, so the run
 was stopped and the router capped at six passes, with the final stage's
 repair and router round after it.
+
+Detailed routing, second attempt (commit 084e0e7's flow, router capped at
+six passes): from the same guides the passes repeated the first attempt's
+figures exactly and ended at 1,365 violations after pass 6 (4 hours of CPU,
+1 hour 22 minutes on 12 threads, 938,141 um of wire, nothing above M7). The
+flow's own drop analysis after fill, fed over every M9 strap, read 0.74% on
+VDD and 0.73% on VSS.
+
+Repair on the routed database
+-----------------------------
+
+The repair round (flow/txs_shaper/eco.tcl) read the final report's SPEF for
+both corners and found setup at -529.3 ps (TNS -139.8 ns) and hold at -12.7
+ps, with 1,130 slew violations. ``repair_design`` resized 542 cells and
+added 184 buffers; ``repair_timing`` brought setup to -155.1 ps (74
+endpoints, the worst into ``u_fifo`` entries) and added 40 hold buffers.
+1,312 cells were new or changed and 2,751 nets lost their wires; after
+incremental global routing, the router's first pass met 14,464 violations on
+them, and at that pace the round would not have ended within the session, so
+it was stopped. The final stage therefore runs without it and the sign-off
+run below reads the database as routed; the round stays a target of its own
+(``make shaper-eco``) until it reroutes fewer nets, for example by keeping
+resized cells' footprints and legalizing new buffers only into gaps beside
+their nets.
+
+Two traps were met on the way: ``read_spef -corner`` after
+``extract_parasitics`` in the same session, and
+``sta::max_slew_violation_count`` there, stopped OpenROAD with a
+segmentation fault, so the round reads the final report's SPEF and counts
+the limits with ``report_check_types``.
+
+Sign-off run
+------------
+
+``signoff run signoff/txs_shaper.toml -j 14 --record`` on the database as
+routed: SIGNOFF FAIL. Against ``shaper_route_5``:
+
+========================================== ===================== =====================
+figure                                     ``shaper_route_5``    ``shaper_route_7``
+========================================== ===================== =====================
+setup at SS, TT, FF                        -2,134.8, -1,689.9,   -529.3, -244.8,
+                                           -1,477.5 ps           -98.4 ps
+hold at SS, TT, FF                         -159.1, -200.6,       -4.8, -8.6, -12.7 ps
+                                           -221.3 ps
+output setup at SS                         -249.1 ps (scan_out)  -77.0 ps (5 smp_data)
+port register skew                         151.8 ps (limit 50)   passes
+clock pin slew at TT                       71.1 ps (limit 60)    119.8 ps
+slew pins, capacitance pins at SS          1,800, 73             1,896, 117
+LVS shorts                                 3                     2
+insertion, skew (``make clock-tree``)      986.9, 532.2 ps       397.8, 138.8 ps
+========================================== ===================== =====================
+
+The worst setup paths run from the link registers in the west strip to
+``u_decode`` and ``u_fifo`` in the spine; with the link pins spread over the
+whole west edge, these wires are 290 um and more, where the pins gathered
+beside the row channel before. The clock slew and the skew come from five
+``u_return`` registers that the tree builder hung on upper nets of the east
+tap (244.9 ps against 397.8 ps for the latest register).
+
+SIGNOFF FAIL with 14 checks passed. DRC found 12 V6.S.1-2-3 markers, on
+router vias in the east strip, where the grid's via stacks had 68,648, and
+12 rules on router wires, none of them in a stock block. Nine checks failed
+or could not run on a fault of the tree script, not of the layout: the 34
+buffers that it makes (trunk, heads, branches, taps and delay buffers) were
+never connected to VDD and VSS (grid: 68 supply pins on no net), and each
+buffer's output net carried the buffer's own name, so the nets read no
+parasitics (parasitics: 34 nets) and Yosys refused the netlist, so gatesim,
+equiv, rtl, structure, crossings, power and ir could not run.
+
+The script now runs ``global_connect`` at the end of the tree stage with
+the buffers' dont_touch lifted around it (``global_connect`` passes over
+dont_touch cells, which a first trial showed), and names each net with ``_out``; a trial of the tree stage on this
+placement ended with no name shared by a cell and a net and every supply pin
+connected. No routed run has it yet.

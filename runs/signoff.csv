@@ -17,17 +17,16 @@ txs_preeq,wire_length_um,95745.1
 txs_shaper,bench_cycles,3182
 txs_shaper,bench_latency_cycles,10
 txs_shaper,bench_symbols_per_cycle,32
-txs_shaper,cell_area_um2,4351.91
+txs_shaper,cell_area_um2,4187.55
 txs_shaper,core_area_um2,101423
 txs_shaper,die_area_um2,102112
 txs_shaper,excepted_endpoints,4
 txs_shaper,exceptions,6
-txs_shaper,hold_slack_ns,-0.221264
+txs_shaper,hold_slack_ns,-0.012701
 txs_shaper,latency_spread_cycles,0
 txs_shaper,max_delays_ns,0.5
 txs_shaper,period_ns,1
-txs_shaper,power_mw,239.845
-txs_shaper,setup_slack_ns,-2.13483
+txs_shaper,setup_slack_ns,-0.52927
 txs_shaper,synth_cells,21183
 txs_shaper,timed_endpoints,23500
-txs_shaper,wire_length_um,970686
+txs_shaper,wire_length_um,938142

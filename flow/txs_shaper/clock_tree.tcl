@@ -1,12 +1,14 @@
 # clock buffer
 # The buffer takes over the loads, which share one net, and is placed with
-# its center at x y (dbu). Its output net is named like the buffer.
+# its center at x y (dbu). Its output net is named like the buffer with _out
+# added, since a net and a cell of one name stop Yosys reading the netlist
+# (sign-off's ir check in run shaper_route_7).
 proc clock_buffer {name cell x y loads} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set input [[lindex $loads 0] getNet]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -19,10 +21,13 @@ proc clock_buffer {name cell x y loads} {
   return $inst
 }
 
-# input pins on a net
+# input pins driven by a buffer, or on a net of that name
 proc clock_loads {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set net [expr {$inst eq "NULL" ? [$block findNet $name] : [[$inst findITerm Y] getNet]}]
   set loads {}
-  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }

@@ -107,3 +107,21 @@ foreach line $lines {
   puts $report $line
 }
 close $report
+
+# supplies of the hand-built buffers
+# In run shaper_route_7 the tree's own buffers were left off VDD and VSS, and
+# sign-off found their 68 supply pins on no net: global_connect passes over
+# dont_touch cells, so the hold is lifted around it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}

@@ -78,7 +78,7 @@ set partition_pins {}
 set gates {}
 set registers {}
 set register_names {}
-foreach pin [get_pins -of_objects [get_nets clk_hub] -filter "direction == input"] {
+foreach pin [get_pins -of_objects [get_nets clk_hub_out] -filter "direction == input"] {
   set inst [get_cells -of_objects $pin]
   if {[get_property $inst is_macro]} {
     lappend partition_pins [sta::sta_to_db_pin $pin]
@@ -285,6 +285,6 @@ dict for {pin corners} [partition_pin_arrivals] {
 # The gated tap drives the four gates alone and gets no tree, while the
 # gated nets get theirs.
 set tap_nets [lmap inst $taps {[[$inst findITerm Y] getNet] getName}]
-set tap_nets [lsearch -all -inline -not $tap_nets clk_tap_gated]
+set tap_nets [lsearch -all -inline -not $tap_nets clk_tap_gated_out]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets $gated_nets}"
 puts "cts: [llength $built] trunk and branch buffers, [llength $taps] taps, tree on $tap_nets $gated_nets"
