@@ -107,7 +107,7 @@ $(PREEQ)/4_cts.odb: $(PREEQ)/4_cts.inputs
 	cp $(PREEQ_ORFS_RESULTS)/4_cts.odb $@
 
 $(PREEQ)/5_route.inputs: $(PREEQ)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(PREEQ_ROUTE_INPUTS)
+	@$(STAMP) $@ $< $(PREEQ_ROUTE_INPUTS) $(PREEQ_FLOW)/edge_band.tcl
 
 $(PREEQ)/5_route.odb: $(PREEQ)/5_route.inputs
 	$(PREEQ_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

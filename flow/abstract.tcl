@@ -77,6 +77,10 @@ if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
   if { [info exists ::env(ABSTRACT_CLOCK_LATENCY)] && $::env(ABSTRACT_CLOCK_LATENCY) ne "" } {
     set_clock_latency $::env(ABSTRACT_CLOCK_LATENCY) [all_clocks]
     puts "abstract: ideal clock latency $::env(ABSTRACT_CLOCK_LATENCY) ps"
+    # the top's tree balances to this file, as to a routed view's
+    set record [open [file join $out ${cell}_latency_$corner.txt] w]
+    puts $record [format "%.1f" $::env(ABSTRACT_CLOCK_LATENCY)]
+    close $record
   }
 }
 
@@ -85,6 +89,79 @@ write_timing_model -library_name ${cell}_[string tolower $corner] -cell_name $ce
   [file join $out ${cell}_$corner.lib]
 
 # physical view
+# The obstructions that kept the partition's router out of a band along its
+# outline on some layers are taken out of the session before the LEF is
+# written. The cover obstruction that write_abstract_lef draws is one box
+# for every layer, out to the pins on the east edge, so on the banded layers
+# it is cut back to the band's inner edge, once no supply shape is found in
+# the band (the router kept out of it by the obstructions themselves).
 if { [info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne "" } {
+  set die [$block getDieArea]
+  set bands [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+    if { ![dict exists $bands $layer] || $width < [dict get $bands $layer] } {
+      dict set bands $layer $width
+    }
+  }
+  dict for {layer width} $bands {
+    set inner [list [expr {[$die xMin] + $width}] [expr {[$die yMin] + $width}] \
+      [expr {[$die xMax] - $width}] [expr {[$die yMax] - $width}]]
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] } {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if { [$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne $layer } {
+            continue
+          }
+          if { [$sbox xMin] < [lindex $inner 0] || [$sbox yMin] < [lindex $inner 1]
+               || [$sbox xMax] > [lindex $inner 2] || [$sbox yMax] > [lindex $inner 3] } {
+            error "abstract: [$net getName] has a $layer shape in the band along the outline"
+          }
+        }
+      }
+    }
+    dict set bands $layer [lmap value $inner { ord::dbu_to_microns $value }]
+  }
+  set obstructions [$block getObstructions]
+  puts "abstract: [llength $obstructions] routing obstructions left out of the LEF"
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+
+  set source [open $::env(ABSTRACT_LEF)]
+  set lines [split [read $source] "\n"]
+  close $source
+  set in_obs 0
+  set layer ""
+  set cut 0
+  set out {}
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    } elseif { $in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name] } {
+      set layer $name
+    } elseif { $in_obs && [dict exists $bands $layer]
+               && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] } {
+      lassign [dict get $bands $layer] bx0 by0 bx1 by1
+      set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] \
+        [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+      incr cut
+    }
+    lappend out $line
+  }
+  if { [dict size $bands] && $cut != [dict size $bands] } {
+    error "abstract: cut $cut obstruction boxes back to the band, expected [dict size $bands]"
+  }
+  set sink [open $::env(ABSTRACT_LEF) w]
+  puts -nonewline $sink [join $out "\n"]
+  close $sink
+  puts "abstract: obstructions on [lsort [dict keys $bands]] cut back to the band along the outline"
 }

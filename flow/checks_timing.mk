@@ -120,4 +120,23 @@ checks-timing-bad:
 		TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top_slow.spef,^FAIL u_preeq_[01]/win_data: flat setup -)
 	$(call timing_bad_case,clock-tree,clock_tree_skew,TIMING_TOP_SPEF=$(TIMING_CASES)/clock_tree_skew.spef,^FAIL skew .* is above 100 ps)
 	$(call timing_bad_case,clock-tree,clock_tree_late,TIMING_TOP_SPEF=$(TIMING_CASES)/clock_tree_late.spef,^FAIL insertion .* is above 595 ps)
+	$(SECOND_BUDGET) tests/cases/second_budget_SS.csv tests/cases/second_budget_FF.csv \
+		tests/cases/second_budget_latency.txt $(TIMING_CASE_OUT)/second_budget.tcl $(TIMING_CASE_OUT)/second_budget.csv
+	grep -q 'win_data     {max 700.0 min 35.0}' $(TIMING_CASE_OUT)/second_budget.tcl
+	@echo "bad case second_budget_unparsed"
+	@! $(SECOND_BUDGET) tests/cases/second_budget_bad_SS.csv tests/cases/second_budget_FF.csv \
+		tests/cases/second_budget_latency.txt $(TIMING_CASE_OUT)/second_budget_bad.tcl $(TIMING_CASE_OUT)/second_budget_bad.csv \
+		>$(TIMING_CASE_OUT)/second_budget_bad.log 2>&1 || { echo "bad case second_budget_unparsed passed"; exit 1; }
+	@grep -E "^ERROR .*line 3: unparsed setup_flat" $(TIMING_CASE_OUT)/second_budget_bad.log
 	@echo "checks-timing-bad: the good case passed and every bad case failed for its fault"
+
+# second partition budget
+# From the port slack tables of a flat run: per port group, the worst
+# instance's share of the path with 10 ps of margin, and the routed
+# partition's clock latency. The first budget stays in constraints/txs_budget.tcl.
+SECOND_BUDGET = python3 scripts/timing/second_budget.py constraints/txs_budget.tcl rtl/txs_preeq.sv
+
+.PHONY: second-budget
+second-budget:
+	$(SECOND_BUDGET) $(TIMING_OUT)/port_slack/port_slack_SS.csv $(TIMING_OUT)/port_slack/port_slack_FF.csv \
+		build/txs_preeq/views/txs_preeq_latency_SS.txt constraints/txs_budget_second.tcl constraints/txs_budget_second.csv

@@ -147,7 +147,7 @@ shaper-route: $(SHAPER)/5_route.odb
 shaper-final: $(SHAPER)/6_final.odb
 shaper-gds: $(SHAPER)/6_final.gds
 
-$(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb FORCE
+$(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb $(SHAPER_ABSTRACT)/txs_preeq_FF.lib FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/cts_repair.tcl \
 		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt $(SHAPER_ABSTRACT)/txs_preeq_latency_FF.txt
 

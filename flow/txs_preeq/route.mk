@@ -20,4 +20,5 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = flow/txs_preeq/edge_band.tcl
 export SKIP_REPORT_METRICS = 1

@@ -11,6 +11,94 @@ read_sdc $::env(TXS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# registers on upper nets
+# The tree builder hung five u_return registers on upper nets of the east
+# tap, which also drive its leaf buffers (run shaper_route_7: 244.9 ps
+# against 397.8 ps for the latest register, and 119.8 ps of clock slew at
+# TT). Each register whose net also drives a buffer moves to the nearest leaf
+# net below that net, one whose loads are registers only, so that it sees the
+# leaves' arrival and slew and stays behind the same tap and gate.
+# a buffer that drives part of the tree; the builder's load-balancing
+# buffers drive nothing and do not count
+proc tree_buffer {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc leaf_nets_below {net} {
+  set leaves {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![tree_buffer $iterm]} continue
+    incr buffers
+    set below [[[$iterm getInst] findITerm Y] getNet]
+    if {$below eq "NULL"} continue
+    set leaves [concat $leaves [leaf_nets_below $below]]
+  }
+  if {$buffers == 0} {
+    return [list $net]
+  }
+  return $leaves
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set moved 0
+set stranded 0
+foreach name [dict keys $::clock_groups] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set upper 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [tree_buffer $load]} {
+      set upper 1
+      break
+    }
+  }
+  if {!$upper} continue
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance 0
+  foreach leaf [leaf_nets_below $net] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    puts "cts: $name on upper net [$net getName] has no leaf below it"
+    incr stranded
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "cts: %s moved from %s to leaf %s, %.1f um from its driver" $name [$net getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr moved
+}
+puts "cts: $moved registers moved from upper nets to leaves, $stranded without a leaf"
+estimate_parasitics -placement
+
 # register groups against the partitions' registers
 # A partition's registers see its pin's arrival plus the latency that its
 # view records. Each tap's root takes a BUFx12 (about 28 ps) while its
@@ -55,7 +143,10 @@ foreach name [concat $delay_buffers [lmap group [lsort -unique [dict values $::c
 report_clock_skew
 
 # repair at both corners
-repair_design
+# Routed wires ran longer than the placement estimate: run shaper_route_7's
+# sign-off found slew over the limit on 1,896 pins and capacitance on 117
+# drivers, so the repair after the tree keeps the same margin as placement's.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement
 foreach name $delay_buffers {

@@ -133,19 +133,6 @@ foreach inst $partitions {
   }
 }
 
-# M6 keep-out beside the partitions
-# The partitions' M6 supply straps end at both side edges as pins. The router
-# ran M5 wires along a partition's edge and landed vias whose M6 shapes
-# reached into the pin there (128 M6 shorts with VDD and VSS in run
-# shaper_route_5), so M6 keeps a 0.2 um band clear beside each side edge.
-set keep_out [ord::microns_to_dbu 0.2]
-set m6 [[ord::get_db_tech] findLayer M6]
-foreach inst $partitions {
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $keep_out}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + $keep_out}] [$box yMax]
-}
-
 # outlines as built
 proc edges { inst } {
   set box [$inst getBBox]

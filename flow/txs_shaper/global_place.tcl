@@ -5,16 +5,32 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # fence members
-# the flop swap made the registers anew, so membership is given here
+# The flop swap made the registers anew, so membership is given here. The
+# link's valid and type registers stay out of the west strip: they fan out to
+# the slot fifo's 180 entry registers and the decoder's 112 data selects in
+# the spine, and from the strip those paths missed setup by 529 ps once
+# routed (run shaper_route_7). Their input wires run the row channel to the
+# spine within the link's port budget.
 set members [dict create west_strip {u_link/*} east_strip {u_out/*}]
+set outside {*link_valid* *link_type*}
 dict for {name patterns} $members {
   set group [$block findGroup $name]
   set count 0
+  set left_out 0
   foreach pattern $patterns {
     foreach inst [get_cells -quiet -hierarchical $pattern] {
+      set inst_name [get_full_name $inst]
+      if { [llength [lmap glob $outside { if {[string match $glob $inst_name]} {set glob} else continue }]] } {
+        incr left_out
+        continue
+      }
       $group addInst [sta::sta_to_db_inst $inst]
       incr count
     }
+  }
+  puts "place: $left_out cells of $patterns left out of $name"
+  if { $name eq "west_strip" && $left_out != 2 } {
+    error "place: expected the link's valid and type registers outside $name, found $left_out cells"
   }
   if { $count == 0 } {
     error "place: no cells match $patterns for $name"
@@ -22,11 +38,63 @@ dict for {name patterns} $members {
   puts "place: $name holds $count cells"
 }
 
+# the link's valid and type registers
+# Left to the placer, they stayed beside their pins on the west edge, since
+# the fanout they drive is one net to it. They are held at the spine's middle
+# in the row channel, among their loads, while the rest is placed around
+# them, and are free again for legalization.
+set spine_west 0
+set spine_east [[$block getDieArea] xMax]
+set row_south 0
+set row_north [[$block getDieArea] yMax]
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+set die_middle_y [expr {[[$block getDieArea] yMax] / 2}]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box xMax] < $die_middle } {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+  if { [$box yMax] < $die_middle_y } {
+    set row_south [expr {max($row_south, [$box yMax])}]
+  } else {
+    set row_north [expr {min($row_north, [$box yMin])}]
+  }
+}
+set core [$block getCoreArea]
+set site [ord::microns_to_dbu 0.054]
+set row [ord::microns_to_dbu 0.27]
+set held {}
+set offset 0
+foreach inst [get_cells -hierarchical u_link/*] {
+  set name [get_full_name $inst]
+  if { ![string match *link_valid* $name] && ![string match *link_type* $name] } {
+    continue
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  set x [expr {($spine_west + $spine_east) / 2 + $offset}]
+  set y [expr {($row_south + $row_north) / 2}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+  $db_inst setLocation $x $y
+  $db_inst setPlacementStatus FIRM
+  lappend held $db_inst
+  incr offset [ord::microns_to_dbu 2.0]
+  puts [format "place: %s held at (%.3f, %.3f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # global placement
 # timing-driven mode keeps its trial buffers by default; they are dropped here
 # so that the chains below see the synthesized netlist and repair_design does
 # the buffering
 global_placement -density 0.60 -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # chain stitching
 # the top's own chains are the scan ports that reach no partition; flops are

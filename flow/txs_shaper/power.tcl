@@ -58,8 +58,12 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# the stacks' default V6 arrays stand 34 nm apart, under the deck's 45 nm
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# the stacks' default V6 arrays stand 34 nm apart, under the deck's 45 nm.
+# A stack as wide as its 0.544 um strap, at every rail, took M3 to M6 tracks
+# under each strap and across each rail: on the placed top CUGR overflowed
+# by 1,406 with full-width stacks, 615 with two cut columns and 481 with one.
+# Two columns are kept, for the drop.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 
 # default M8 to M9 via arrays break the gds wire rules
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
