@@ -48,7 +48,10 @@ the plan, in which nothing was run.
        mean at SS (placement parasitics). Routed, ``make clock-tree``
        reads 397.8 ps of insertion and 138.8 ps of skew, from u_return
        registers that the tree builder hung on upper nets of the east tap.
-       Open
+       Run ``shaper_route_8`` moves such registers to leaves (one moved)
+       and reads 544.8 ps and 158.9 ps, between u_return registers that
+       stand far from every tap, and 81.8 ps of port register skew (limit
+       50). Open
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -64,7 +67,11 @@ the plan, in which nothing was run.
        and M8/M9 mesh are now counted from the die's centre; a trial on
        ``shaper_route_5``'s routed database read 1.432% and 1.757%. The ir
        check could not read ``shaper_route_7``'s netlist (a clock buffer
-       and its net shared a name). Open
+       and its net shared a name). Run ``shaper_route_8``, with two cut
+       columns in the M2-to-M7 stacks: the top drops 2.200% on VDD and
+       2.167% on VSS, the partition 0.479% and 0.512% (run
+       ``preeq_route_3``), 2.679% added (``make ir-sum``). Closed, at the
+       top's limit
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -123,7 +130,11 @@ the plan, in which nothing was run.
        registers 1.1 ps ahead of the partitions' mean after the tree, run
        ``shaper_route_5``). The routed top breaks it at the far partitions'
        clock pins (see R2): flat, 22 port groups at SS and 31 at FF are
-       negative (runs/port_slack_SS.rst and _FF.rst). Open
+       negative (runs/port_slack_SS.rst and _FF.rst). Run
+       ``shaper_route_8``: 3 groups at SS and 2 at FF are negative, worst
+       -64.0 ps hold on ``eq_data``; a second budget derived from it
+       (``make second-budget``) is not adopted, since its ``eq_data`` and
+       ``win_data`` figures carry unbuffered partition output wires. Open
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -148,7 +159,9 @@ the plan, in which nothing was run.
        With D2's fix the row channel is 61% used and the bands 23 to 26%
        (run ``shaper_route_5``); open until the top routes clean. With the
        edge pins placed by source and per-layer adjustments (D2), run
-       ``shaper_route_7`` ends global routing with 2,614 of overflow.
+       ``shaper_route_7`` ends global routing with 2,614 of overflow;
+       with two cut columns in the grid's M2-to-M7 stacks, run
+       ``shaper_route_8`` ends it with 367 (M4 in the row channel). Open
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -245,7 +258,8 @@ Later change
        they cut the placed top's overflow from 18,267 to 14,765, and layer
        adjustments that move vertical wires from M3 to M5 and M7 to 1,344
        (runs/shaper_closure.rst); 2,614 after the tree (run
-       ``shaper_route_7``)
+       ``shaper_route_7``), 367 with narrower grid stacks (run
+       ``shaper_route_8``), no guide over 600 um
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

@@ -56,7 +56,7 @@ Pipeline
 ======= ========= =============================================================
 edge    level     work
 ======= ========= =============================================================
-1       top       link input register (west strip)
+1       top       link input register (west strip; valid and type in the spine)
 2       top       decode, match with the FIFO head, map by multiplexer
 3       top       window launch with the symbol -1 history, tap command (spine)
 4       partition input registers
@@ -167,6 +167,11 @@ beside it, in the order of the partition pins that drive them, with
 order over the whole west edge with the four control pins at the middle.
 Left to the pin placer, the samples had gathered over 144 um of the edge and
 the link pins over 48 um, beside the row channel (run ``shaper_route_5``).
+The link's valid and type registers are the exception in the west strip:
+they drive the slot FIFO's entries and the decoder's selects in the spine,
+and from the strip those paths missed setup by 529 ps routed (run
+``shaper_route_7``), so placement holds them at the spine's middle in the
+row channel and their input wires cross to them within the link's budget.
 Every wire that reaches
 a strip arrives through a band or the row channel, 63 um of the strip's
 height, and then runs along the strip to its register and pin, so the strip
@@ -210,9 +215,15 @@ arrivals. The top's registers hang on six taps by group (link registers,
 output registers, the clock gates, and the rest by x into west, spine and
 east), the tree builder works only below the taps, and delay buffers at
 each tap's root bring its group's mean arrival to the partitions' register
-mean. In run ``shaper_route_7`` the pins arrived within 4.1 ps of each other
-at SS (placement parasitics) and the group means within 17.2 ps of the
-partitions' register mean.
+mean. A register that the builder leaves on a net that also drives its
+buffers moves to the nearest leaf below that net. Trunk and branch nets
+keep double spacing at minimum width (double width broke the kit's
+width-multiple and bend rules in run ``shaper_route_8``). In run
+``shaper_route_8`` the pins arrived within 4.0 ps of each other at SS
+(placement parasitics) and the group means within 14.8 ps of the
+partitions' register mean; routed, the west strip's registers arrived
+135 ps after the spine's, since its delay buffers were set on placement
+parasitics.
 
 Skew is judged at SS with the 5% derates, early and late, on the unshared
 part of each path. The macros take their clock from their partition's
@@ -235,8 +246,14 @@ Power
 -----
 
 Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over
-the macros. The top adds M7 straps that join the partitions' M6 to an M8 and
-M9 mesh. The block is fed from a flip-chip bump array with each rail's bumps
+the macros; the M6 straps, the partition's supply pins, end at its core,
+2.16 um inside the outline, and the partition's router keeps M5 and M6 out
+of a 0.4 um band along the outline, which its abstract leaves open, so that
+the top's vias beside a partition meet nothing of it. The top adds M7 straps
+that join the partitions' M6 to an M8 and M9 mesh, and joins its own rails
+to the M7 straps by via stacks two cut columns wide: stacks as wide as the
+straps took M3 to M6 tracks at every rail and raised global-route overflow
+from 615 to 1,406 on a placed trial. The block is fed from a flip-chip bump array with each rail's bumps
 50 um apart. Each bump is given to sign-off as the points of the M9 straps
 under its 16 um pad, because that is where the current enters. The 3% drop
 limit is shared as 0.8% in the partition and 2.2% in the top, since the two

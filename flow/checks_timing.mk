@@ -133,10 +133,11 @@ checks-timing-bad:
 # second partition budget
 # From the port slack tables of a flat run: per port group, the worst
 # instance's share of the path with 10 ps of margin, and the routed
-# partition's clock latency. The first budget stays in constraints/txs_budget.tcl.
+# partition's clock latency. The first budget stays in constraints/txs_budget.tcl;
+# a derived budget is copied into constraints/ only once it is adopted.
 SECOND_BUDGET = python3 scripts/timing/second_budget.py constraints/txs_budget.tcl rtl/txs_preeq.sv
 
 .PHONY: second-budget
 second-budget:
 	$(SECOND_BUDGET) $(TIMING_OUT)/port_slack/port_slack_SS.csv $(TIMING_OUT)/port_slack/port_slack_FF.csv \
-		build/txs_preeq/views/txs_preeq_latency_SS.txt constraints/txs_budget_second.tcl constraints/txs_budget_second.csv
+		build/txs_preeq/views/txs_preeq_latency_SS.txt $(TIMING_OUT)/second_budget.tcl $(TIMING_OUT)/second_budget.csv

@@ -1,5 +1,5 @@
 .. Copied from build/checks/port_slack/port_slack_SS.rst, written by make port-slack
-.. (scripts/timing) on the sign-off run of shaper_route_5 and preeq_route_2.
+.. (scripts/timing) on the sign-off runs of shaper_route_8 and preeq_route_3.
 
 Partition port slack at SS
 ==========================
@@ -11,92 +11,92 @@ A group without a constrained path shows none.
 =========  =========  ====  ==========  ===========  =========  ==========  ========
 instance   port       bits  setup flat  setup alone  hold flat  hold alone  note
 =========  =========  ====  ==========  ===========  =========  ==========  ========
-u_preeq_0  eq_clip    5     45.8        117.6        529.8      164.0
-u_preeq_0  eq_data    128   -821.5      63.6         384.5      117.7       negative
-u_preeq_0  rst_n      1     -142.3      203.9        748.0      44.5        negative
+u_preeq_0  eq_clip    5     382.8       115.2        273.7      160.3
+u_preeq_0  eq_data    128   -29.2       61.2         135.8      115.5       negative
+u_preeq_0  rst_n      1     147.0       206.2        588.0      46.7
 u_preeq_0  scan_en    1     none        none         none       none
-u_preeq_0  scan_in    6     227.1       182.3        -83.3      41.3        negative
-u_preeq_0  scan_out   6     -190.0      108.5        455.3      117.5       negative
-u_preeq_0  tap_addr   6     551.2       205.8        26.0       41.8
-u_preeq_0  tap_read   1     624.7       178.5        64.1       67.3
-u_preeq_0  tap_write  1     642.0       178.8        52.6       68.5
-u_preeq_0  win_data   120   300.7       190.9        -280.5     39.9        negative
-u_preeq_0  win_valid  1     522.5       169.7        136.1      74.1
-u_preeq_1  eq_clip    5     631.2       117.6        115.2      164.0
-u_preeq_1  eq_data    128   579.8       63.6         60.9       117.7
-u_preeq_1  rst_n      1     472.1       203.9        262.0      44.5
+u_preeq_0  scan_in    6     123.4       184.8        90.8       43.7
+u_preeq_0  scan_out   6     25.1        106.2        302.8      115.3
+u_preeq_0  tap_addr   6     363.8       208.1        198.8      44.1
+u_preeq_0  tap_read   1     483.3       181.1        339.8      69.4
+u_preeq_0  tap_write  1     296.0       181.3        514.2      70.7
+u_preeq_0  win_data   120   43.7        193.2        85.8       42.1
+u_preeq_0  win_valid  1     294.8       172.1        503.1      76.4
+u_preeq_1  eq_clip    5     669.8       115.2        126.3      160.3
+u_preeq_1  eq_data    128   634.4       61.2         66.5       115.5
+u_preeq_1  rst_n      1     391.6       206.2        376.9      46.7
 u_preeq_1  scan_en    1     none        none         none       none
-u_preeq_1  scan_in    6     35.4        182.3        161.1      41.3
-u_preeq_1  scan_out   6     253.8       108.5        76.9       117.5
-u_preeq_1  tap_addr   6     422.8       205.8        262.7      41.8
-u_preeq_1  tap_read   1     477.8       178.5        334.8      67.3
-u_preeq_1  tap_write  1     476.8       178.8        338.7      68.5
-u_preeq_1  win_data   120   543.6       190.9        38.8       39.9
-u_preeq_1  win_valid  1     299.7       169.7        474.1      74.1
-u_preeq_2  eq_clip    5     626.0       117.6        124.0      164.0
-u_preeq_2  eq_data    128   548.6       63.6         45.0       117.7
-u_preeq_2  rst_n      1     545.2       203.9        196.3      44.5
+u_preeq_1  scan_in    6     199.6       184.8        63.1       43.7
+u_preeq_1  scan_out   6     118.4       106.2        195.5      115.3
+u_preeq_1  tap_addr   6     217.3       208.1        294.6      44.1
+u_preeq_1  tap_read   1     558.6       181.1        274.7      69.4
+u_preeq_1  tap_write  1     480.7       181.3        346.6      70.7
+u_preeq_1  win_data   120   583.0       193.2        59.9       42.1
+u_preeq_1  win_valid  1     386.5       172.1        422.7      76.4
+u_preeq_2  eq_clip    5     671.5       115.2        118.1      160.3
+u_preeq_2  eq_data    128   623.3       61.2         60.4       115.5
+u_preeq_2  rst_n      1     441.9       206.2        332.5      46.7
 u_preeq_2  scan_en    1     none        none         none       none
-u_preeq_2  scan_in    6     24.7        182.3        192.5      41.3
-u_preeq_2  scan_out   6     227.2       108.5        76.6       117.5
-u_preeq_2  tap_addr   6     491.3       205.8        184.5      41.8
-u_preeq_2  tap_read   1     411.4       178.5        395.0      67.3
-u_preeq_2  tap_write  1     433.5       178.8        377.6      68.5
-u_preeq_2  win_data   120   535.5       190.9        48.1       39.9
-u_preeq_2  win_valid  1     372.2       169.7        405.4      74.1
-u_preeq_3  eq_clip    5     -2.8        117.6        578.3      164.0       negative
-u_preeq_3  eq_data    128   97.2        63.6         347.6      117.7
-u_preeq_3  rst_n      1     -684.5      203.9        1213.9     44.5        negative
+u_preeq_2  scan_in    6     190.5       184.8        68.4       43.7
+u_preeq_2  scan_out   6     102.8       106.2        211.2      115.3
+u_preeq_2  tap_addr   6     188.4       208.1        314.5      44.1
+u_preeq_2  tap_read   1     510.5       181.1        320.1      69.4
+u_preeq_2  tap_write  1     407.2       181.3        415.6      70.7
+u_preeq_2  win_data   120   591.3       193.2        63.9       42.1
+u_preeq_2  win_valid  1     454.7       172.1        358.4      76.4
+u_preeq_3  eq_clip    5     432.8       115.2        252.1      160.3
+u_preeq_3  eq_data    128   627.5       61.2         51.5       115.5
+u_preeq_3  rst_n      1     123.6       206.2        610.4      46.7
 u_preeq_3  scan_en    1     none        none         none       none
-u_preeq_3  scan_in    6     274.9       182.3        -132.1     41.3        negative
-u_preeq_3  scan_out   6     -259.3      108.5        472.2      117.5       negative
-u_preeq_3  tap_addr   6     627.9       205.8        -71.8      41.8        negative
-u_preeq_3  tap_read   1     565.6       178.5        106.1      67.3
-u_preeq_3  tap_write  1     551.8       178.8        121.2      68.5
-u_preeq_3  win_data   120   278.9       190.9        -199.6     39.9        negative
-u_preeq_3  win_valid  1     534.8       169.7        106.9      74.1
-u_preeq_4  eq_clip    5     59.2        117.6        511.0      164.0
-u_preeq_4  eq_data    128   -145.5      63.6         431.2      117.7       negative
-u_preeq_4  rst_n      1     598.7       203.9        77.6       44.5
+u_preeq_3  scan_in    6     52.8        184.8        138.9      43.7
+u_preeq_3  scan_out   6     3.3         106.2        282.3      115.3
+u_preeq_3  tap_addr   6     20.3        208.1        427.6      44.1
+u_preeq_3  tap_read   1     360.0       181.1        455.3      69.4
+u_preeq_3  tap_write  1     322.4       181.3        492.1      70.7
+u_preeq_3  win_data   120   -8.2        193.2        184.0      42.1        negative
+u_preeq_3  win_valid  1     372.1       172.1        431.7      76.4
+u_preeq_4  eq_clip    5     419.4       115.2        280.9      160.3
+u_preeq_4  eq_data    128   17.7        61.2         126.2      115.5
+u_preeq_4  rst_n      1     427.4       206.2        327.9      46.7
 u_preeq_4  scan_en    1     none        none         none       none
-u_preeq_4  scan_in    6     275.4       182.3        -86.6      41.3        negative
-u_preeq_4  scan_out   6     -146.9      108.5        428.9      117.5       negative
-u_preeq_4  tap_addr   6     589.7       205.8        30.4       41.8
-u_preeq_4  tap_read   1     675.4       178.5        19.1       67.3
-u_preeq_4  tap_write  1     541.2       178.8        142.2      68.5
-u_preeq_4  win_data   120   338.0       190.9        -258.2     39.9        negative
-u_preeq_4  win_valid  1     364.7       169.7        386.8      74.1
-u_preeq_5  eq_clip    5     454.2       117.6        273.8      164.0
-u_preeq_5  eq_data    128   420.0       63.6         179.3      117.7
-u_preeq_5  rst_n      1     696.9       203.9        35.1       44.5
+u_preeq_4  scan_in    6     185.8       184.8        69.7       43.7
+u_preeq_4  scan_out   6     42.2        106.2        278.9      115.3
+u_preeq_4  tap_addr   6     390.3       208.1        308.9      44.1
+u_preeq_4  tap_read   1     446.3       181.1        372.1      69.4
+u_preeq_4  tap_write  1     472.2       181.3        351.4      70.7
+u_preeq_4  win_data   120   74.9        193.2        86.2       42.1
+u_preeq_4  win_valid  1     303.9       172.1        493.5      76.4
+u_preeq_5  eq_clip    5     635.4       115.2        157.9      160.3
+u_preeq_5  eq_data    128   611.6       61.2         80.1       115.5
+u_preeq_5  rst_n      1     591.0       206.2        190.4      46.7
 u_preeq_5  scan_en    1     none        none         none       none
-u_preeq_5  scan_in    6     169.3       182.3        46.6       41.3
-u_preeq_5  scan_out   6     118.4       108.5        203.2      117.5
-u_preeq_5  tap_addr   6     538.5       205.8        148.6      41.8
-u_preeq_5  tap_read   1     628.3       178.5        106.3      67.3
-u_preeq_5  tap_write  1     532.6       178.8        275.3      68.5
-u_preeq_5  win_data   120   693.1       190.9        -87.1      39.9        negative
-u_preeq_5  win_valid  1     353.8       169.7        415.0      74.1
-u_preeq_6  eq_clip    5     442.6       117.6        251.7      164.0
-u_preeq_6  eq_data    128   -12.3       63.6         179.3      117.7       negative
-u_preeq_6  rst_n      1     670.1       203.9        60.2       44.5
+u_preeq_5  scan_in    6     215.3       184.8        52.3       43.7
+u_preeq_5  scan_out   6     109.6       106.2        193.5      115.3
+u_preeq_5  tap_addr   6     177.9       208.1        495.6      44.1
+u_preeq_5  tap_read   1     553.1       181.1        278.7      69.4
+u_preeq_5  tap_write  1     555.7       181.3        278.2      70.7
+u_preeq_5  win_data   120   604.2       193.2        57.7       42.1
+u_preeq_5  win_valid  1     409.1       172.1        400.3      76.4
+u_preeq_6  eq_clip    5     669.0       115.2        130.0      160.3
+u_preeq_6  eq_data    128   617.4       61.2         -18.9      115.5       negative
+u_preeq_6  rst_n      1     610.6       206.2        175.0      46.7
 u_preeq_6  scan_en    1     none        none         none       none
-u_preeq_6  scan_in    6     157.3       182.3        39.6       41.3
-u_preeq_6  scan_out   6     95.3        108.5        198.4      117.5
-u_preeq_6  tap_addr   6     615.4       205.8        77.2       41.8
-u_preeq_6  tap_read   1     582.1       178.5        148.0      67.3
-u_preeq_6  tap_write  1     484.1       178.8        318.9      68.5
-u_preeq_6  win_data   120   580.4       190.9        -88.6      39.9        negative
-u_preeq_6  win_valid  1     435.5       169.7        337.9      74.1
-u_preeq_7  eq_clip    5     -43.5       117.6        507.1      164.0       negative
-u_preeq_7  eq_data    128   201.4       63.6         281.7      117.7
-u_preeq_7  rst_n      1     540.2       203.9        139.1      44.5
+u_preeq_6  scan_in    6     211.3       184.8        47.1       43.7
+u_preeq_6  scan_out   6     132.7       106.2        182.8      115.3
+u_preeq_6  tap_addr   6     169.1       208.1        506.2      44.1
+u_preeq_6  tap_read   1     487.2       181.1        340.4      69.4
+u_preeq_6  tap_write  1     494.1       181.3        337.2      70.7
+u_preeq_6  win_data   120   581.9       193.2        63.8       42.1
+u_preeq_6  win_valid  1     466.0       172.1        347.8      76.4
+u_preeq_7  eq_clip    5     431.0       115.2        261.7      160.3
+u_preeq_7  eq_data    128   603.0       61.2         17.7       115.5
+u_preeq_7  rst_n      1     394.3       206.2        362.2      46.7
 u_preeq_7  scan_en    1     none        none         none       none
-u_preeq_7  scan_in    6     231.9       182.3        -62.2      41.3        negative
-u_preeq_7  scan_out   6     -96.6       108.5        413.2      117.5       negative
-u_preeq_7  tap_addr   6     576.2       205.8        5.2        41.8
-u_preeq_7  tap_read   1     592.8       178.5        104.5      67.3
-u_preeq_7  tap_write  1     479.7       178.8        308.9      68.5
-u_preeq_7  win_data   120   -6.5        190.9        -189.2     39.9        negative
-u_preeq_7  win_valid  1     457.9       169.7        302.5      74.1
+u_preeq_7  scan_in    6     117.6       184.8        127.0      43.7
+u_preeq_7  scan_out   6     47.3        106.2        258.2      115.3
+u_preeq_7  tap_addr   6     67.2        208.1        549.9      44.1
+u_preeq_7  tap_read   1     405.1       181.1        414.9      69.4
+u_preeq_7  tap_write  1     329.2       181.3        485.0      70.7
+u_preeq_7  win_data   120   30.4        193.2        116.0      42.1
+u_preeq_7  win_valid  1     371.5       172.1        431.6      76.4
 =========  =========  ====  ==========  ===========  =========  ==========  ========

@@ -15,3 +15,6 @@ shaper_route_4,txs_shaper,21183 cells and 8 routed partition views,tree and CUGR
 shaper_route_5,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (three detailed passes),29401,4352,62.5,-2134.8,-104331.4,-159.1,-221.3,19906 (CUGR M2-M7),238 router markers; 72 shorts at sign-off,shaper_routed.rst
 shaper_route_6,txs_shaper,21183 cells and 8 routed partition views,trial to CUGR global route (20 um strips),,,,,,,,23808 (CUGR M2-M7),,shaper_routed.rst
 shaper_route_7,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; repair round stopped),26143,4023,62.5,-529.3,-139798.0,-4.8,-12.7,2614 (CUGR M2-M7),1365 router markers; 2 LVS shorts,shaper_closure.rst
+preeq_route_3,txs_preeq,D=2 25896 cells,GDS and sign-off (PASS; grid to the core and M5/M6 edge band),32255,3724,62.3,15.1,0,,4.3,0,0,shaper_closure.rst
+shaper_place_5,txs_shaper,21183 cells and 8 placed partition views,placement trial and CUGR (grid stacks of full width / two columns / one column),26563,4076,62.5,,,,,1406 / 615 / 481 (CUGR M2-M7),,shaper_closure.rst
+shaper_route_8,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; no repair on the routed database),27687,4215,62.7,-364.9,-75180.0,-47.1,-55.6,367 (CUGR M2-M7),201 router markers; 153 judged DRC markers on clock NDR nets; LVS clean,shaper_closure.rst

@@ -245,3 +245,183 @@ the buffers' dont_touch lifted around it (``global_connect`` passes over
 dont_touch cells, which a first trial showed), and names each net with ``_out``; a trial of the tree stage on this
 placement ended with no name shared by a cell and a net and every supply pin
 connected. No routed run has it yet.
+
+Second round
+============
+
+A new build machine started from an empty build folder, so both levels were
+built again from commit 908adf3's flow. The round takes the causes that
+``shaper_route_7``'s records left open into one top run, ``shaper_route_8``,
+after trials on a placed copy of the top.
+
+Partition, ``preeq_route_3``
+----------------------------
+
+The partition's M6 supply straps now stop at its core, 2.16 um inside the
+outline, where they were drawn to the boundary over the pin column; the
+router keeps M5 and M6 out of a 0.4 um band along the whole outline
+(flow/txs_preeq/edge_band.tcl); and the abstract's cover obstruction on M5
+and M6, which write_abstract_lef draws as one box out to the east edge's
+pins, is cut back to the band's inner edge once the abstract script has
+found no supply shape in the band (flow/abstract.tcl). The top may then land
+vias on a partition's edge pins from M5 and leave via enclosures inside the
+outline without a short.
+
+From RTL to GDS in 57 minutes on 8 threads; detailed routing ended with no
+violation. Its sign-off run (``signoff run signoff/txs_preeq.toml -j 4
+--record``, 29 minutes): SIGNOFF PASS, 28 checks passed; setup +15.1 ps,
+hold +4.3 ps, clock pin slew 56.9 ps at TT, skew 30.3 ps, drop 0.51%,
+clock latency in the views 172.0 ps SS, 126.7 ps TT and 101.3 ps FF. The
+mutant draw of this run left three control survivors (``in_rst_n`` stuck
+at 1 twice and ``in_tap_read`` stuck at 1), 17 of 20 caught, above its bar.
+
+Trials on the placed top
+------------------------
+
+On a copy of the top placed against the partition's placed views
+(build/txs_shaper_trial2, not kept):
+
+* The link's valid and type registers, left outside the west strip's fence,
+  still stood beside their pins (x 1.7 and 11.6 um), since the fanout that
+  they drive is one net to the placer. They are now held at the spine's
+  middle in the row channel during global placement
+  (flow/txs_shaper/global_place.tcl) and legalized with the rest.
+* CUGR on the placed top with the layer adjustments of
+  flow/txs_shaper/global_route.tcl: 1,406 of overflow with the grid's
+  M2-to-M7 stacks as wide as their 0.544 um M7 straps, 615 with two cut
+  columns and 481 with one. The stacks stand at every rail under every
+  strap and take M3 to M6 tracks there. Two columns are kept, for the drop.
+* The tree stage could not be judged on that copy: a placed partition's
+  clock pin carries its whole unbuffered clock net, so the pins arrived at
+  563 ps and hold repair ran out of buffers (RSZ-0060).
+
+``shaper_route_8``
+------------------
+
+Commit 908adf3's flow from synthesis: the M6 keep-out band beside the
+partitions is gone, the link's valid and type registers sit in the spine,
+the stacks have two cut columns, a register that the tree builder leaves on
+an upper net moves to the nearest leaf below it (one did:
+``u_window/win_data[933]``), and the repair after the tree keeps a 20%
+slew and capacitance margin.
+
+After the tree (placement parasitics): setup -0.2 ps, hold +11.9 ps; the
+partition pins from 238.8 to 242.8 ps at SS; 12 delay buffers at the taps.
+CUGR after the tree: overflow 367 (``shaper_route_7``: 2,614), bottleneck on
+M4 at the east column channel's mouth in the row channel; no guide over
+600 um, longest 526 um (``eq_data`` nets), 32 over 400 um. Detailed routing
+started from this global route, with the overflow not yet at zero.
+
+Arrivals after the tree, placement parasitics, ps:
+
+==================== ====== ======== ======== ======== ======== ======== ========
+branch               sinks  SS mean  SS min   SS max   SS gap   FF mean  FF gap
+==================== ====== ======== ======== ======== ======== ======== ========
+partition pins       8      240.8    238.8    242.8             136.0
+partition registers         412.7    410.8    414.8             237.3
+link registers       256    427.5    424.8    438.3    +14.7    241.1    +3.8
+output registers     1,027  427.5    418.2    460.0    +14.8    248.2    +10.9
+clock gates          205    423.7    417.1    428.6    +10.9    233.7    -3.6
+spine                2,546  411.5    403.1    425.8    -1.2     231.6    -5.7
+west                 355    402.4    397.0    408.2    -10.4    225.4    -11.9
+east                 400    402.1    376.3    433.4    -10.7    233.8    -3.5
+==================== ====== ======== ======== ======== ======== ======== ========
+
+Guide use by part of the floorplan (``make shaper-guide-usage``):
+
+===================== ======= ======== ======== ======== ========
+part                  gcells  h use    h over   v use    v over
+===================== ======= ======== ======== ======== ========
+west strip            13,725  6.6%     13       17.4%    7
+east strip            13,725  19.4%    127      40.2%    3,154
+south band            23,535  29.4%    29       8.6%     10
+north band            24,058  26.5%    55       8.1%     0
+row channel           10,460  61.2%    1,527    23.4%    325
+spine                 29,346  28.2%    1,131    48.0%    839
+west column channel   9,198   10.1%    110      38.4%    74
+east column channel   9,198   7.8%     0        41.9%    4
+===================== ======= ======== ======== ======== ========
+
+(Counts are gcell-layer edges over their guide capacity, the script's own
+measure, not CUGR's overflow.)
+
+Detailed routing (12 threads, six passes, 58 minutes, 900,311 um of wire,
+nothing above M7)::
+
+  pass          0       1      2      3      4      5      6
+  violations    10,731  1,284  593    263    226    210    198
+
+(``shaper_route_7``: 19,400 to 1,365.) Of the 198, 135 are rect-only shapes
+on the double-width clock trunk, hub, head and branch nets, 59 shorts where
+top wires or via stacks meet a partition's cover obstruction (at the inner
+edge of the M5/M6 band, 0.4 to 0.5 um inside a pin edge, or about 1.9 um
+inside a back edge, where the M2 to M4 cover starts), and 7 spacing. The
+M6 shorts with the partitions' supply straps are gone.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/txs_shaper.toml -j 14 --record`` on the database as
+routed, 34 minutes: SIGNOFF FAIL with 14 checks passed. Ten checks that
+``shaper_route_7`` failed or could not run now pass and failed only on
+their stale pending rows (grid, parasitics, rtl, structure, crossings,
+equiv, power, gatesim, ir, lvs); those rows are removed. LVS traced no
+short. The ir check read 2.200% (13.86 mV), at its limit, with two cut
+columns in the stacks.
+
+========================================== ===================== =====================
+figure                                     ``shaper_route_7``    ``shaper_route_8``
+========================================== ===================== =====================
+setup at SS, TT, FF                        -529.3, -244.8,       -364.9, -107.5,
+                                           -98.4 ps              +7.8 ps
+hold at SS, TT, FF                         -4.8, -8.6, -12.7 ps  -47.1, -45.0, -55.6 ps
+output setup at SS                         -77.0 ps (5 pins)     -57.4 ps (13 pins)
+port register skew at SS                   passes                81.8 ps (limit 50)
+clock pin slew at TT                       119.8 ps              81.4 ps (4 pins)
+slew pins, capacitance pins at SS          1,896, 117            1,626, 59
+router markers (sign-off's count)          1,365                 201
+judged DRC markers                         12 rules              153 in 8 rules
+LVS shorts                                 2                     0
+top drop (sign-off ir)                     not run               2.200%
+insertion, skew (``make clock-tree``)      397.8, 138.8 ps       544.8, 158.9 ps
+========================================== ===================== =====================
+
+Causes read from the reports:
+
+* Setup. The worst path, ``u_link/link_data[156]`` to
+  ``u_decode/map_data[471]``, has a ``u_decode`` BUFx3 that drives 67.2 fF
+  (350 ps of slew) into an INVx1 that then takes 572 ps, and 135 ps of skew:
+  the west strip's registers sit behind three delay buffers set on
+  placement parasitics and arrive at 511 ps, the spine's capture register
+  at 376 ps. The valid and type registers, now in the spine, no longer
+  lead (``shaper_route_7``: -529.3 ps from them).
+* Slew and capacitance. 332 of the 1,112 partition output nets run
+  unbuffered from the partition pin to a return capture register more than
+  60 um away, up to 175 um (``u_preeq_0/eq_data[18]`` to
+  ``u_return/ret_data[18]`` in the east column channel): placement left the
+  capture registers near their loads in ``u_out`` and ``repair_design`` put
+  no buffer on these nets, whose driver is the partition's view. Window
+  launch drivers in the spine reach registers beside the far partitions
+  (67.0 fF on ``u_window/_4242_``, 76 um). The estimate draws these wires
+  straight over the partitions, where the top has no horizontal layer, so
+  routed they are longer.
+* Clock skew and port skew. ``u_return`` registers at 366.5 to 544.8 ps:
+  they stand far from any tap, where their loads pulled them.
+* Hold. Link inputs into the west strip's late registers (``enc_data`` at
+  the mean arrival, registers 15 ps and more after it) and ``u_return``
+  scan inputs at FF.
+* DRC and rect-only markers: the double width of the trunk and branch
+  nets' rule (widths at an even multiple of the minimum are barred, and
+  their bends). The tree script now keeps double spacing at minimum width;
+  this is not yet in a routed run.
+
+Own checks on the sign-off run's netlists and parasitics:
+
+* ``make clock-tree``: insertion 544.8 ps (limit 595), skew 158.9 ps (limit
+  100), both at ``u_return`` registers; partitions 54.6 ps inside.
+* ``make port-slack``: at SS three groups negative flat
+  (``u_preeq_0/eq_data`` -29.2 ps, ``u_preeq_3/win_data`` -8.2 ps setup;
+  ``u_preeq_6/eq_data`` -18.9 ps hold), at FF two (``u_preeq_6`` and
+  ``u_preeq_7`` ``eq_data`` hold, -64.0 and -20.3 ps), against 22 and 31
+  groups and -821.5 ps worst in ``shaper_route_5``. Tables:
+  runs/port_slack_SS.rst and runs/port_slack_FF.rst.

@@ -7,26 +7,27 @@ txs_preeq,core_area_um2,6600.22
 txs_preeq,die_area_um2,7375.88
 txs_preeq,excepted_endpoints,0
 txs_preeq,exceptions,2
-txs_preeq,hold_slack_ns,0.004383
+txs_preeq,hold_slack_ns,0.004339
 txs_preeq,period_ns,1
-txs_preeq,power_mw,26.3054
-txs_preeq,setup_slack_ns,0.015129
+txs_preeq,power_mw,26.305
+txs_preeq,setup_slack_ns,0.015122
 txs_preeq,synth_cells,25896
 txs_preeq,timed_endpoints,6186
-txs_preeq,wire_length_um,95745.1
+txs_preeq,wire_length_um,95725
 txs_shaper,bench_cycles,3182
 txs_shaper,bench_latency_cycles,10
 txs_shaper,bench_symbols_per_cycle,32
-txs_shaper,cell_area_um2,4187.55
+txs_shaper,cell_area_um2,4214.54
 txs_shaper,core_area_um2,101423
 txs_shaper,die_area_um2,102112
 txs_shaper,excepted_endpoints,4
 txs_shaper,exceptions,6
-txs_shaper,hold_slack_ns,-0.012701
+txs_shaper,hold_slack_ns,-0.055648
 txs_shaper,latency_spread_cycles,0
 txs_shaper,max_delays_ns,0.5
 txs_shaper,period_ns,1
-txs_shaper,setup_slack_ns,-0.52927
+txs_shaper,power_mw,238.184
+txs_shaper,setup_slack_ns,-0.364934
 txs_shaper,synth_cells,21183
 txs_shaper,timed_endpoints,23500
-txs_shaper,wire_length_um,938142
+txs_shaper,wire_length_um,900312

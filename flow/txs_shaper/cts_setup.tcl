@@ -196,10 +196,14 @@ dict for {group members} $groups {
 }
 lappend taps [clock_buffer clk_tap_gated BUFx12_ASAP7_75t_R [clock_center $gates x] [clock_center $gates y] $gates]
 
-# wide wires
-# Trunk and branch nets get double width and spacing, which the placement
-# estimate reads as well, so it is set ahead of the trim.
-create_ndr -name clock_double -spacing *2 -width *2
+# spaced wires
+# Trunk and branch nets get double spacing, which the placement estimate
+# reads as well, so it is set ahead of the trim. At double width as well, in
+# run shaper_route_8, every judged DRC marker (153: widths that are an even
+# multiple of the minimum, M4.W.3 to M7.W.3, and bends, M4.AUX.3 to
+# M6.AUX.3) and 135 of the router's 201 markers (rect-only shapes) lay on
+# these nets, so their width stays at the minimum.
+create_ndr -name clock_double -spacing *2
 assign_ndr -ndr clock_double -net clk
 foreach inst $built {
   assign_ndr -ndr clock_double -net [[[$inst findITerm Y] getNet] getName]

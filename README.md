@@ -13,17 +13,15 @@ partition, `txs_preeq`, each with its own tap store in four
 <img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
 The design is **not signed off**. The partition is: `signoff run` gave
-SIGNOFF PASS on its routed database (run `preeq_route_2`, commit 47ce7ae's
-flow). The top was rebuilt in run `shaper_route_7` (commit 084e0e7's flow,
-record runs/shaper_closure.rst) with edge pins placed by source, a designed
-clock tree, a grid and bump plan counted from the die's centre and per-layer
-global-route adjustments, routed with six detailed passes to GDS, and its
-whole sign-off run gave SIGNOFF FAIL: 14 checks passed; grid and
-parasitics failed, and gatesim, equiv, rtl, structure, crossings, power and
-ir could not run, all on one fault of the clock-tree script (see Open);
-routing, drc, lvs, slack, clocks and electrical stay open. Every check that
-it misses has a row in signoff/pending with its figure. Figures of the top below come from that run
-unless a row names `shaper_route_5`.
+SIGNOFF PASS on its routed database (run `preeq_route_3`, commit 908adf3's
+flow, 28 checks passed). The top was rebuilt in run `shaper_route_8`
+(commit 908adf3's flow, record runs/shaper_closure.rst, "Second round") and
+routed with six detailed passes to GDS; its whole sign-off run gave SIGNOFF
+FAIL with 14 checks passed, five checks open on their pending rows
+(routing, drc, slack, clocks, electrical) and ten that now pass but failed
+on their stale pending rows, since removed. Every check that it misses has
+a row in signoff/pending with its figure. Figures of the top below come
+from that run unless a row names an earlier one.
 
 ## RTL freeze
 
@@ -45,24 +43,24 @@ each partition by its Liberty view; flat timing reads both netlists.
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
 | partition output to scale | at most 8 cycles | 4 | `make power-loop` |
 | partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,255 placed and routed | `preeq_route_2` |
-| top cells | about 14,000 (size bar 21,000) | 19,259 counted by sign-off's size check (21,183 synthesized), 26,143 placed | `shaper_route_7` |
-| partition setup at SS, hold at FF | 0 | +15.1 ps, +4.4 ps (sign-off, extracted) | `preeq_route_2` |
-| partition clock, pin to mean register | 150 to 210 ps | 172.1 ps SS, 101.3 ps FF (views); skew 30.3 ps | `preeq_route_2` |
-| partition clock pin slew at TT | 60 ps | 56.9 ps | `preeq_route_2` |
-| partition IR drop | 0.8% | 0.51% | `preeq_route_2` |
-| partition utilization at start | 54% | 54.07% | `preeq_route_2` |
-| SLVT share | at most 28% | 5.91% whole design; 6.51% partition, 0.68% top | `shaper_route_5`, `make slvt-share` |
+| top cells | about 14,000 (size bar 21,000) | 19,259 counted by sign-off's size check (21,183 synthesized), 27,687 placed and routed | `shaper_route_8` |
+| partition setup at SS, hold at FF | 0 | +15.1 ps, +4.3 ps (sign-off, extracted) | `preeq_route_3` |
+| partition clock, pin to mean register | 150 to 210 ps | 172.0 ps SS, 101.3 ps FF (views); skew 30.3 ps | `preeq_route_3` |
+| partition clock pin slew at TT | 60 ps | 56.9 ps | `preeq_route_3` |
+| partition IR drop | 0.8% | 0.51% | `preeq_route_3` |
+| partition utilization at start | 54% | 54.07% | `preeq_route_3` |
+| SLVT share | at most 28% | 6.08% whole design; 6.51% partition, 2.07% top | `shaper_route_8`, `make slvt-share` |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | `make channel-widths` |
-| partition DRC, router | 0 | 0 and 0 | `preeq_route_2` |
-| top setup at SS, hold at FF | 0 | -529.3 ps, -12.7 ps (sign-off, extracted; partitions by their views; -2,134.8 and -221.3 ps in `shaper_route_5`) | `shaper_route_7` |
-| top global-route overflow | 0 | 2,614 (19,906 in `shaper_route_5`), longest guide 634 um | `shaper_route_7` |
-| top routing and deck | 0 | 1,365 router markers after six passes, 2 LVS shorts; V6 spacing 12 markers (68,648 in `shaper_route_5`), 12 rules on router wires | `shaper_route_7` |
-| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 4.1 ps; groups from -10.5 to +17.2 ps (SS, placement parasitics) | `shaper_route_7` |
-| port register skew | 50 ps | passes at every corner (151.8 ps in `shaper_route_5`) | `shaper_route_7` |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 397.8 ps, 138.8 ps at SS with derates (986.9 and 532.2 ps in `shaper_route_5`) | `shaper_route_7`, `make clock-tree` |
-| flat timing, func | 0 | setup -2,134.8 ps SS, hold -280.5 ps SS and -269.0 ps FF | `shaper_route_5`, `make flat-timing` |
-| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 3.614%, VSS 3.298% (top 3.135% and 2.786%); sign-off's ir check could not read `shaper_route_7`'s netlist, and a trial of the new grid on `shaper_route_5`'s database read 1.432% and 1.757% | `shaper_route_5`, `make ir-sum` |
-| partition port slack, func | first budget | alone: setup 63.6 ps SS (`eq_data`), hold 33.9 ps FF; flat by instance: 22 groups negative at SS, 31 at FF, worst -821.5 ps (runs/port_slack_SS.rst, _FF.rst) | `shaper_route_5`, `make port-slack` |
+| partition DRC, router | 0 | 0 and 0 | `preeq_route_3` |
+| top setup at SS, hold at FF | 0 | -364.9 ps, -55.6 ps (sign-off, extracted; partitions by their views; -529.3 and -12.7 ps in `shaper_route_7`); no repair on the routed database | `shaper_route_8` |
+| top global-route overflow | 0 | 367 (2,614 in `shaper_route_7`), longest guide 526 um | `shaper_route_8` |
+| top routing and deck | 0 | 201 router markers after six passes (1,365 in `shaper_route_7`), LVS clean; 153 judged DRC markers, all on the double-width clock nets | `shaper_route_8` |
+| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 4.0 ps; groups from -10.7 to +14.8 ps (SS, placement parasitics) | `shaper_route_8` |
+| port register skew | 50 ps | 81.8 ps SS, 82.5 TT, 78.5 FF on `u_return` registers (passed in `shaper_route_7`) | `shaper_route_8` |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 544.8 ps, 158.9 ps at SS with derates, both at `u_return` registers (397.8 and 138.8 ps in `shaper_route_7`) | `shaper_route_8`, `make clock-tree` |
+| flat timing, func | 0 | setup -364.9 ps SS and -0.8 ps FF, hold -43.5 ps SS and -64.0 ps FF (-2,134.8 and -280.5 ps SS in `shaper_route_5`) | `shaper_route_8`, `make flat-timing` |
+| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.679%, VSS 2.679% (top 2.200% and 2.167%, partition 0.479% and 0.512%; 3.614% and 3.298% in `shaper_route_5`) | `shaper_route_8`, `make ir-sum` |
+| partition port slack, func | first budget | alone: setup 61.2 ps SS (`eq_data`), hold 34.7 ps FF; flat by instance: 3 groups negative at SS, 2 at FF, worst -64.0 ps hold (22, 31 and -821.5 ps in `shaper_route_5`; runs/port_slack_SS.rst, _FF.rst) | `shaper_route_8`, `make port-slack` |
 | scan shift | every chain | partition 6 chains of 233 and 234; top 52 chains, 16,013 flops; both on routed databases | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
 
@@ -85,46 +83,50 @@ check), the partition from RTL to GDS with its hand-off views, and
 the own checks of the targets that sign-off does not judge, each with a bad
 case that fails.
 
-Done in this round (run `shaper_route_7`, runs/shaper_closure.rst): sample
-and link pins placed by the floorplan stage over whole edges in source order,
-per-layer global-route adjustments (overflow 19,906 to 2,614, no detour
-longer than 634 um), a clock tree built by script with a buffer beside each
-partition pin (insertion 397.8 ps, port skew within its limit, hold at FF
--12.7 ps against -221.3), the M8/M9 mesh and bumps counted from the die's
-centre with a cut pitch on the M2-to-M7 stacks, an M6 keep-out beside the
-partitions, and a bench at the partition's own ports. The locked outline
-goals are in the limits, and the cell ceiling is no longer a pending row.
+Done in the first closure round (run `shaper_route_7`): sample and link
+pins placed by the floorplan stage in source order, per-layer global-route
+adjustments, a clock tree built by script with a buffer beside each
+partition pin, the M8/M9 mesh and bumps counted from the die's centre, and
+a bench at the partition's own ports. Done in the second (runs
+`preeq_route_3` and `shaper_route_8`, runs/shaper_closure.rst): the
+partition's grid ends at its core and its router keeps M5 and M6 out of a
+0.4 um band along its outline, which the abstract leaves open (the M6
+shorts with the partitions' supply pins are gone and LVS is clean); the
+top's M6 keep-out band is gone; the link's valid and type registers sit in
+the spine (setup -529.3 to -364.9 ps); the grid's M2-to-M7 stacks have two
+cut columns (CUGR overflow 2,614 to 367); the clock-tree buffers are on the
+supplies and their nets named apart from them, so every sign-off check can
+read the netlist (grid, parasitics, rtl, structure, crossings, equiv, power,
+gatesim, ir and lvs pass); the top's drop is within its 2.2% (2.200%).
 
 Open, each with its row in signoff/pending:
 
-- the top's routing: 1,365 router markers after six passes and 2 LVS
-  shorts, most at the partitions' side edges, where their M6 supply straps
-  reach the edge over the pin column (the keep-out band did not cure it;
-  the fix is in the partition's grid); 2,614 of global overflow left;
-- the hand-built clock buffers: their supply pins were left unconnected and
-  each output net was named like its buffer, so sign-off's grid and
-  parasitics checks fail and its gatesim, equiv, rtl, structure,
-  crossings, power and ir checks could not read the netlist; the
-  tree script is fixed (supplies connected with the dont_touch hold lifted,
-  since global_connect passes over dont_touch cells, and nets named with
-  _out) and a trial of the tree stage ran with it, but no routed run has it
-  yet;
-- the top's timing: setup -529.3 ps at SS from the link registers to
-  `u_decode` and `u_fifo`, hold -12.7 ps at FF, slew on 1,896 pins and
-  capacitance on 117; the repair round on the routed database
-  (`make shaper-eco`) reached -155.1 ps before its router pass, which met
-  14,464 violations, and was stopped, so it is not in the chain;
-- clock skew across both levels 138.8 ps (limit 100) and clock pin slew
-  119.8 ps at TT, on u_return registers that the tree builder hung on upper
-  nets of the east tap;
-- the top's drop: not measured on `shaper_route_7` (see above); flat timing
-  and the port slack table were not run again on it; the second budget
-  waits for a top that routes clean;
+- the top's timing and electrical limits: setup -364.9 ps at SS, hold
+  -47.1 ps SS and -55.6 ps FF, output setup -57.4 ps on 13 pins, slew on
+  1,626 pins and capacitance on 59 drivers. The causes are in the record:
+  332 partition output nets unbuffered for up to 175 um to return capture
+  registers that placement left near `u_out`, window launch wires drawn
+  straight over the partitions by the estimate, and the west strip's delay
+  buffers set on placement parasitics. No repair on the routed database is
+  in the chain yet (`make shaper-eco`);
+- the clocks: port register skew 81.8 ps and skew across both levels
+  158.9 ps, on `u_return` registers far from the taps; clock pin slew
+  81.4 ps at TT on 4 `u_out` registers;
+- routing and DRC: 201 router markers (135 rect-only and all 153 judged
+  DRC markers on the double-width clock nets, 59 shorts against the
+  partitions' cover obstructions); 367 of global overflow was left when
+  detailed routing started. The tree script now gives those nets double
+  spacing at minimum width, not yet in a routed run;
+- flat timing and the port slack table fail on the first budget (see the
+  table above); the second budget was derived from `shaper_route_8`
+  (`make second-budget`) but not adopted, since its `eq_data` and
+  `win_data` figures carry the electrical misses above; the partition is
+  not re-closed on a second budget;
 - the top's hand-off views (`make shaper-views`), not run;
-- mutants: a bench at the partition's own ports now kills a partition's
-  `in_rst_n` stuck at 1 and `load_valid` losing its reset (partition draw
-  30 of 30); inverted `scan_en` at a stripe's clock gate and `tap_load` held
-  high still survive, for the reason that tests/plan.rst gives.
+- mutants: the draws of these runs left `in_rst_n` stuck at 1 (partition
+  and top draws), `in_tap_read` stuck at 1 and inverted `scan_en` at a
+  stripe's clock gate as survivors; both levels' mutant checks pass their
+  bars, and tests/plan.rst gives the reasons for the last two.
 
 ## Use
 
