@@ -425,3 +425,25 @@ Own checks on the sign-off run's netlists and parasitics:
   ``u_preeq_7`` ``eq_data`` hold, -64.0 and -20.3 ps), against 22 and 31
   groups and -821.5 ps worst in ``shaper_route_5``. Tables:
   runs/port_slack_SS.rst and runs/port_slack_FF.rst.
+
+Repair round on a copy of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make shaper-eco`` on a copy of ``shaper_route_8``'s routed database
+(build/txs_shaper_eco, 12 threads), as a trial beside the sign-off run. It
+read the final report's SPEF and found setup -364.9 ps (TNS -75.9 ns) and
+hold -66.7 ps, the sign-off figures. ``repair_design`` resized 499 cells
+and added 168 buffers on 769 nets (985 slew violations); ``repair_timing``
+brought setup to -138.5 ps (100 endpoints, the worst into ``u_fifo``
+entries, estimate) and hold to +5.0 ps with 1,520 hold buffers. 2,792 cells
+were new or changed and 5,127 nets lost their wires. The router then
+converged, unlike ``shaper_route_7``'s round::
+
+  pass          0       1      2      3      4      5      6
+  violations    10,545  418    270    125    112    110    108
+
+(37 minutes in all.) The final report after it stopped: the extracted SPEF
+of the port net ``clk`` had an empty connection section (``ODB-0395 cannot
+order clk``, ``RCX-0114``), and OpenSTA refused the file (``STA-1670``). So
+the round gives no extracted figure yet, and it stays out of the chain
+until the port net keeps its wire through it.

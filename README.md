@@ -108,7 +108,10 @@ Open, each with its row in signoff/pending:
   registers that placement left near `u_out`, window launch wires drawn
   straight over the partitions by the estimate, and the west strip's delay
   buffers set on placement parasitics. No repair on the routed database is
-  in the chain yet (`make shaper-eco`);
+  in the chain yet: `make shaper-eco` on a copy of the run estimated setup
+  -138.5 ps and hold met, and its router converged (10,545 to 108 markers
+  in seven passes), but its final report stopped on an empty SPEF entry for
+  the port net `clk`;
 - the clocks: port register skew 81.8 ps and skew across both levels
   158.9 ps, on `u_return` registers far from the taps; clock pin slew
   81.4 ps at TT on 4 `u_out` registers;
@@ -140,7 +143,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks; writes build/signoff/summary.rst |
 | `make handoff` | GDS, LEF, netlist, SPEF and SDC of both levels in build/handoff/, with Liberty at SS, TT and FF for the partition and at SS and FF for the top (`handoff-txs_preeq` for the partition alone) |
 | `make preeq-gds`, `make shaper-gds` | one level to GDS |
-| `make shaper-eco` | the repair and router round on the routed top (not yet in the chain; stopped in run `shaper_route_7`) |
+| `make shaper-eco` | the repair and router round on the routed top (not yet in the chain; on a copy of `shaper_route_8` its router converged to 108 markers, and its final report stopped on the `clk` net's SPEF) |
 | `make preeq-views` | the partition's LEF and Liberty at SS, TT and FF, one corner a session |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make checks-sim` | scan shift through every chain, the four-state run, the power loop, with their bad cases |
@@ -152,8 +155,8 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
 on the placed partition and on the top's synthesized netlist. It passed on
-clean clones of commit 947e08c in 10 min 56 s and of commit ddc6553 in
-18 min 25 s, the second beside a 14-thread detailed routing run.
+a clean clone of commit a48806b with an empty HOME in 11 min 45 s, beside
+a 12-thread detailed routing run.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes.
