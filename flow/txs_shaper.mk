@@ -140,15 +140,16 @@ SHAPER_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SHAPER_ROUTE_INPUTS = $(SHAPER_ROUTE_CONFIG) $(SHAPER_CONFIG) constraints/txs_shaper_flow.sdc $(SHAPER_SDC) \
 	$(SHAPER_ABSTRACT)/txs_preeq_SS.lib $(SHAPER_ABSTRACT)/txs_preeq_FF.lib $(SHAPER_ABSTRACT)/txs_preeq.lef
 
-.PHONY: shaper-cts shaper-grt shaper-route shaper-final shaper-gds
+.PHONY: shaper-cts shaper-grt shaper-route shaper-fill shaper-final shaper-gds
 shaper-cts: $(SHAPER)/4_cts.odb
 shaper-grt: $(SHAPER)/5_1_grt.odb
 shaper-route: $(SHAPER)/5_route.odb
+shaper-fill: $(SHAPER)/6_0_fill.odb
 shaper-final: $(SHAPER)/6_final.odb
 shaper-gds: $(SHAPER)/6_final.gds
 
 $(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb $(SHAPER_ABSTRACT)/txs_preeq_FF.lib FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/cts_repair.tcl \
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/cts_repair.tcl $(SHAPER_FLOW)/global_route.tcl \
 		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt $(SHAPER_ABSTRACT)/txs_preeq_latency_FF.txt
 
 $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
@@ -161,7 +162,7 @@ $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
 # Global routing may end with overflow, which the run's log and congestion
 # report show before detailed routing starts from it.
 $(SHAPER)/5_1_grt.inputs: $(SHAPER)/4_cts.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/global_route.tcl
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/global_route.tcl $(SHAPER_FLOW)/clock_guides.tcl
 
 $(SHAPER)/5_1_grt.odb: $(SHAPER)/5_1_grt.inputs
 	$(SHAPER_ROUTE_ORFS) do-5_1_grt
@@ -182,32 +183,46 @@ $(SHAPER)/5_route.odb: $(SHAPER)/5_route.inputs
 	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SHAPER_ORFS_RESULTS)/5_route.odb $@
 
-$(SHAPER)/6_final.inputs: $(SHAPER)/5_route.odb FORCE
+# first final report
+# Fill and the stock final report on the routed database; its extracted
+# parasitics are the repair round's.
+SHAPER_ORFS_REPORTS = $(SHAPER)/orfs/reports/asap7/txs_shaper/base
+$(SHAPER)/6_0_fill.inputs: $(SHAPER)/5_route.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl
 
-$(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
+$(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 	cp $(SHAPER)/5_route.odb $(SHAPER_ORFS_RESULTS)/5_route.odb
 	$(SHAPER_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@mkdir -p $(SHAPER)/log
+	cp $(SHAPER)/orfs/logs/asap7/txs_shaper/base/6_report.log $(SHAPER)/log/6_0_report.log
+	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_0_fill.spef
+	cp $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc $(SHAPER)/6_0_fill.sdc
+	cp $(SHAPER_ORFS_RESULTS)/6_1_fill.odb $@
+
+# repair round on the routed database
+# Slew, capacitance, setup and hold are repaired against the first final
+# report's parasitics, new and resized cells legalized around locked
+# neighbours, their nets and the clock's port net routed again, and the
+# final report run again. On a copy of run shaper_route_8 the router's
+# passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
+$(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
+		$(SHAPER_FLOW)/eco.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
+
+$(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
+	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	cp $(SHAPER)/6_0_fill.sdc $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(SHAPER)/6_0_fill.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
+	@mkdir -p $(SHAPER)/reports
+	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER_ORFS_REPORTS)/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
 	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef
 	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $@
-
-# repair on the routed top, not yet part of the chain
-# Slew, capacitance, setup and hold are repaired against the final report's
-# parasitics, new and resized cells legalized around locked neighbours, their
-# nets routed again, and the final report run again. In run shaper_route_7
-# the router's first pass after it met 14,464 violations on 2,751 rerouted
-# nets, and the round was stopped.
-.PHONY: shaper-eco
-shaper-eco: $(SHAPER)/6_final.odb
-	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_before_eco.spef
-	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	@mkdir -p $(SHAPER)/reports
-	cp $(SHAPER)/orfs/reports/asap7/txs_shaper/base/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
 
 $(SHAPER)/6_final.gds: $(SHAPER)/6_final.odb build/txs_preeq/6_final.gds
 	$(SHAPER_ROUTE_ORFS) do-gds

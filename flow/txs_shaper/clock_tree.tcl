@@ -50,6 +50,19 @@ proc partition_pin_arrivals {} {
   return $arrivals
 }
 
+# arrivals at the taps' inputs
+# ps at the slow corner by group, for the taps named clk_tap_GROUP
+proc tap_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins clk_tap_*/A] {
+    set group [string range [get_name [get_cells -of_objects $pin]] 8 end]
+    set vertex [lindex [$pin vertices] 0]
+    dict set arrivals $group [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+  }
+  return $arrivals
+}
+
 # register arrivals by group
 # ps lists by group and corner, for the registers named in ::clock_groups
 proc group_arrivals {} {

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # signals may use M2 to M7; M8 and M9 carry only the mesh. FastRoute's
 # rip-up took up to 7 minutes a round here and still had overflow after 20
 # rounds, so the check uses CUGR, which ends in under a minute
-array set ::env {MIN_ROUTING_LAYER M2 MIN_CLK_ROUTING_LAYER M4 MAX_ROUTING_LAYER M7}
+array set ::env {TXS_SIGNAL_LAYERS M2-M7 TXS_CLOCK_LAYERS M4-M7}
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -use_cugr -allow_congestion -verbose
 

@@ -113,6 +113,35 @@ proc read_latency {path} {
 set partition_latency [dict create slow [read_latency $::env(TXS_PARTITION_LATENCY)] \
   fast [read_latency $::env(TXS_PARTITION_LATENCY_FAST)]]
 set block [ord::get_db_block]
+
+# offsets of the routed clock
+# Routed, run shaper_route_8's clock reached its groups at other times than
+# the placement estimate of its tree stage had said, group by group (slow
+# corner, mean, routed less estimated): spine -2, west +47, west strip +44,
+# east +26, east strip +18 ps. The spine's registers ended 50 ps ahead of
+# the partitions' and the west strip's 22 ps behind them, which cost the
+# link-to-decoder paths 70 ps of setup. Global routing's parasitics give
+# each group's offset below its tap from the placement estimate once, and
+# the rounds below add it to the estimate, whose changes are only the
+# buffers added at the taps. Above the taps and to the partition pins the
+# nets are the script's own, whose guides are kept straight after global
+# routing (clock_guides.tcl), as the placement estimate has them.
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -use_cugr -allow_congestion
+estimate_parasitics -global_routing
+set routed_taps [tap_arrivals]
+set routed_groups [group_arrivals]
+estimate_parasitics -placement
+set placed_taps [tap_arrivals]
+set placed_groups [group_arrivals]
+set group_offsets [dict create]
+dict for {group corners} $placed_groups {
+  set offset [expr {[mean [dict get $routed_groups $group slow]] - [mean [dict get $corners slow]] \
+    - [dict get $routed_taps $group] + [dict get $placed_taps $group]}]
+  dict set group_offsets $group $offset
+  puts [format "cts: %s registers below their tap, global routing against placement %+.1f ps" $group $offset]
+}
+
 set delay_buffers {}
 for {set round 0} {$round < 8} {incr round} {
   set pin_arrivals [partition_pin_arrivals]
@@ -120,7 +149,7 @@ for {set round 0} {$round < 8} {incr round} {
     + [dict get $partition_latency slow]}]
   set added 0
   dict for {group corners} [group_arrivals] {
-    set gap [expr {$partition_mean - [mean [dict get $corners slow]]}]
+    set gap [expr {$partition_mean - [mean [dict get $corners slow]] - [dict get $group_offsets $group]}]
     puts [format "cts: round %d, %s registers %.1f ps ahead of the partitions' %.1f" $round $group $gap $partition_mean]
     if {$gap > 14.0} {
       set tap [$block findInst clk_tap_$group]

@@ -44,6 +44,11 @@ proc join_fences { block } {
 # taken in order of y, so that the lowest go to the south band and the
 # middle ones to the row channel. Buffers that drive or load a partition
 # pin stay beside it, as the budget's port load assumes.
+# The row channel also carries the clock's hub and head nets to the west and
+# east groups and columns, and counts at half its height: at its full share
+# the crossing over the near west column was over capacity on M4 and M6 (415
+# nets), and global routing sent the hub net round through the south band
+# (552 um of wire for 175 um of span, 307 ps to the west strip's head).
 proc corridor_buffers { block } {
   set south {}
   set north {}
@@ -117,7 +122,7 @@ proc corridor_buffers { block } {
   # shares of the buffers by the corridors' heights, taken in order of y
   set candidates [lsort -integer -index 0 $candidates]
   set count [llength $candidates]
-  set band_share [expr {double($band) / (2 * $band + $channel)}]
+  set band_share [expr {double($band) / (2 * $band + $channel / 2)}]
   set first_row [expr {int(round($band_share * $count))}]
   set first_north [expr {$count - int(round($band_share * $count))}]
   set middle [expr {($first_row + $first_north) / 2}]

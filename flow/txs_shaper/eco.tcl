@@ -69,6 +69,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The clock's port net is routed again as well: on the repair round's trial
+# on run shaper_route_8 the router, working around the changed nets, left
+# clk's wire without its M5 segment to the port (a path of one point), and
+# the final report stopped on its SPEF (ODB-0395 cannot order clk, STA-1670).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+    dict set nets [$net getName] $net
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {

@@ -87,6 +87,134 @@ foreach inst [get_cells -hierarchical u_link/*] {
   puts [format "place: %s held at (%.3f, %.3f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# port registers of the partitions
+# The return capture registers of the west far partitions stood 85 to 90 um
+# from the pins that they capture (run shaper_route_8, median), since the
+# placer weighs the partition's wire and the wire on to the output registers
+# alike. The partition's output drives that wire unbuffered (332 of 1,112
+# nets more than 60 um long, up to 175 um, slew up to 1.42 ns), and the
+# window launch inverters of the far partitions stood 77 to 97 um from their
+# pins (capacitance 67 fF). Each register that a partition pin reaches on a
+# net of its own, and the inverter or buffer between a launch register and
+# its pin, is held beside the pin during global placement: the long wire is
+# then the top's own, from a register to a register, which repair buffers.
+# A capture register stays free unless its output reaches one register
+# through at most two gates: held, the clip capture registers of the far
+# partitions left their sum 104.6 ps short of setup at placement.
+proc sequential { inst } {
+  return [[$inst getMaster] isSequential]
+}
+proc single_stage { inst } {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]}]
+}
+proc other_end { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+       || [llength [$net getITerms]] != 2 } {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if { $other ne $iterm } {
+      return $other
+    }
+  }
+  return NULL
+}
+proc feeds_register { inst } {
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        foreach load [[$iterm getNet] getITerms] {
+          if { $load ne $iterm } {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if { [llength $loads] != 1 } {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { [sequential $inst] } {
+      return 1
+    }
+  }
+  return 0
+}
+proc driver_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return [other_end $iterm]
+    }
+  }
+  return NULL
+}
+set held_port_cells 0
+set port_counts [dict create]
+foreach partition [$block getInsts] {
+  if { [[$partition getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } {
+      continue
+    }
+    set other [other_end $iterm]
+    if { $other eq "NULL" } {
+      continue
+    }
+    set chain {}
+    set inst [$other getInst]
+    if { [$iterm isOutputSignal] } {
+      if { [sequential $inst] && [feeds_register $inst] } {
+        set chain [list $inst]
+      }
+    } elseif { [sequential $inst] } {
+      set chain [list $inst]
+    } elseif { [single_stage $inst] } {
+      set source [driver_of $inst]
+      if { $source ne "NULL" && [$source isOutputSignal] && [sequential [$source getInst]] } {
+        set chain [list $inst [$source getInst]]
+      }
+    }
+    if { [llength $chain] == 0 } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set outward [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) ? 1 : -1}]
+    set distance [ord::microns_to_dbu 1.5]
+    foreach inst $chain {
+      if { [$inst getPlacementStatus] eq "FIRM" } {
+        continue
+      }
+      set x [expr {$pin_x + $outward * $distance - [[$inst getMaster] getWidth] / 2}]
+      set y [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+      set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+      set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      incr held_port_cells
+      dict incr port_counts "[$partition getName] [expr {[$iterm isOutputSignal] ? {capture} : {launch}}]"
+      incr distance [ord::microns_to_dbu 1.5]
+    }
+  }
+}
+dict for {key count} $port_counts {
+  puts "place: $key, $count cells held beside the pins"
+}
+if { $held_port_cells == 0 } {
+  error "place: no partition port registers found to hold"
+}
+
 # global placement
 # timing-driven mode keeps its trial buffers by default; they are dropped here
 # so that the chains below see the synthesized netlist and repair_design does

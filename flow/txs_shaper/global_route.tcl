@@ -1,5 +1,5 @@
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(TXS_SIGNAL_LAYERS)
+set_routing_layers -clock $::env(TXS_CLOCK_LAYERS)
 
 # layer adjustments
 # With 0.25 on every layer, CUGR put the vertical wiring on M3 (67% of its

@@ -27,6 +27,9 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# the tree stage sees only variables of its own, and global routes too
+export TXS_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TXS_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The top's own stages left the database without routing layers, and both
 # global routers then used M8, M9 and the pad layer over the power mesh (CUGR
 # guides there, FastRoute 18% of M8); the detailed router met 210,000
@@ -35,6 +38,7 @@ export MAX_ROUTING_LAYER = M7
 # FastRoute took 17, and routes no increments, so the repair after global
 # routing is left out and the repair after the tree stands.
 export PRE_GLOBAL_ROUTE_TCL = flow/txs_shaper/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/txs_shaper/clock_guides.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
