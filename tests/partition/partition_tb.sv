@@ -64,6 +64,10 @@ module partition_tb;
   int edge_resets;
   int cleared_long[OUTPUT_EDGES];
   int cleared_edge[OUTPUT_EDGES];
+  int dropped_words;
+  int dropped_writes;
+  int release_writes;
+  int release_words;
   int reset_length;
   int last_write_slot;
   int last_write_edge;
@@ -117,9 +121,9 @@ module partition_tb;
     if (finished)
       return;
     finished = 1;
-    $display("edges %0d, words %0d clipped and %0d not, resets %0d of one edge and %0d long, words cleared %0d",
+    $display("edges %0d, words %0d clipped and %0d not, resets %0d of one edge and %0d long, words cleared %0d, dropped in reset %0d words and %0d tap writes",
              edge_count, clipped_words, clean_words, edge_resets, long_resets,
-             cleared_edge.sum() + cleared_long.sum());
+             cleared_edge.sum() + cleared_long.sum(), dropped_words, dropped_writes);
     if (mismatches == 0 && failures == 0)
       $display("BENCH PASS");
     else
@@ -175,6 +179,9 @@ module partition_tb;
 
   // The reset is registered at the boundary, so it acts at the edge after the
   // one at which rst_n is sampled 0, and clears every word still in flight.
+  // It clears the registered tap read and write with the valid bits, so a
+  // word or tap write sampled while it acts is dropped. No tap read is sent
+  // then, since no pin shows the tap register before the next read.
   function automatic void sample();
     int k;
     bit acting;
@@ -186,8 +193,18 @@ module partition_tb;
     if (acting) begin
       if (judge_from < 0)
         judge_from = k;
-      if (win_valid || tap_read || tap_write)
-        fail("bench: a command met the partition in reset");
+      if (tap_read)
+        fail("bench: a tap read met the partition in reset");
+      if (win_valid) begin
+        dropped_words++;
+        if (!pin_low)
+          release_words++;
+      end
+      if (tap_write) begin
+        dropped_writes++;
+        if (!pin_low)
+          release_writes++;
+      end
       for (int stage = 0; stage < OUTPUT_EDGES; stage++) begin
         if (expected_clip.exists(k + stage)) begin
           if (expected_clip[k + stage] > 0) begin
@@ -402,10 +419,15 @@ module partition_tb;
   endtask
 
   // Clipping words fill every stage when rst_n falls; rst_n is sampled 0 with
-  // the last of them. No command is sent while the reset acts, that is up
-  // to the edge at which rst_n is sampled 1 again.
+  // the last of them. The reset acts up to the edge at which rst_n is sampled
+  // 1 again, and meets one tap write and some clipping words, all dropped.
+  // The release edge carries the write or a word, since a command kept there
+  // is the one that no later reset edge clears.
   task automatic reset_in_traffic(int length);
     int words;
+    int write_at;
+    int slot;
+    bit [111:0] set;
     words = rng.chance(50) ? 5 : 4;
     for (int word = 0; word < words; word++) begin
       if (word == words - 1)
@@ -413,9 +435,27 @@ module partition_tb;
       send_word(word % 2 == 0, STRONG_SLOT, 1'b1);
     end
     reset_length = length;
-    idle(length - 1);
-    rst_n = 1'b1;
-    idle(1);
+
+    // commands while the reset acts
+    slot = rng.below(STRONG_SLOT);
+    do
+      set = make_set();
+    while (set == store[slot]);
+    write_at = rng.range(1, length);
+    for (int at = 1; at <= length; at++) begin
+      if (at == length)
+        rst_n = 1'b1;
+      if (at == write_at)
+        write_taps(slot, set);
+      else if (at == length || rng.chance(50))
+        send_word(1'b0, STRONG_SLOT, 1'b1);
+      else
+        idle(1);
+    end
+
+    // first slot after release, on the set that the dropped write aimed at
+    send_word(1'b1, slot, 1'b0);
+    send_word(1'b0, slot, 1'b0);
     if (length == 1)
       edge_resets++;
     else if (length >= 16)
@@ -450,6 +490,10 @@ module partition_tb;
     idle(8);
     expect_reached(edge_resets > 0 && long_resets > 0, "resets of one edge and of 16 or more");
     expect_reached(cut_reads > 0, "tap read sampled with rst_n at 0");
+    expect_reached(release_words > 0 && dropped_words > release_words,
+                   "data words while the reset acts, at the release edge and before it");
+    expect_reached(release_writes > 0 && dropped_writes > release_writes,
+                   "tap writes while the reset acts, at the release edge and before it");
     for (int stage = 0; stage < OUTPUT_EDGES; stage++) begin
       expect_reached(cleared_edge[stage] > 0, $sformatf("clipping word %0d edges from eq_clip at a one-edge reset", stage));
       expect_reached(cleared_long[stage] > 0, $sformatf("clipping word %0d edges from eq_clip at a long reset", stage));
