@@ -64,7 +64,7 @@ edge    level     work
 6       partition stripe tap registers load the macro output, window delay
 7       partition products and the first adder level
 8       partition final sum, rounding, saturation, clip count, output registers
-9       top       return capture (spine)
+9       top       return capture (beside each partition's pins)
 10      top       output register (east strip), clip sum
 11      top       clip accumulators
 12      top       trim
@@ -179,7 +179,20 @@ is sized by those vertical wires: at 6 um the east strip's vertical tracks
 were 91% used at global routing (run ``shaper_route_3``), at 14 um 59%
 (``shaper_route_5``). Repair buffers on wires that cross a partition's
 column stand in the corridors, not in the column channels, since the wire
-can only cross there. ``clk`` and ``rst_n`` enter on the south edge at the
+can only cross there. The corridors take them in proportion to their
+heights, with the row channel at half of its own, because it also carries
+the clock's hub and head nets.
+
+The top's registers at the partitions' ports stand beside the pins that
+they serve: each return capture register whose output reaches one register
+through at most two gates, and each window launch register with the
+inverter between it and its pin, are held there during global placement.
+Left free, the far west partitions' capture registers stood 85 to 90 um
+from their pins (run ``shaper_route_8``), on partition output wires that
+the top does not buffer, up to 175 um long. The long wire is then the
+top's own, from register to register, and repair buffers it. The clip
+capture registers, whose outputs meet the clip sum's adders, stay free,
+since held they left that sum 104.6 ps short at placement. ``clk`` and ``rst_n`` enter on the south edge at the
 spine, and the scan ports on the north and south edges within the spine.
 With partitions of 59.13 by 124.74 um, the top is 326.6 um wide (two 14 um
 strips, four partitions, two 12 um channels and the spine with its margins)
@@ -215,15 +228,23 @@ arrivals. The top's registers hang on six taps by group (link registers,
 output registers, the clock gates, and the rest by x into west, spine and
 east), the tree builder works only below the taps, and delay buffers at
 each tap's root bring its group's mean arrival to the partitions' register
-mean. A register that the builder leaves on a net that also drives its
-buffers moves to the nearest leaf below that net. Trunk and branch nets
-keep double spacing at minimum width (double width broke the kit's
-width-multiple and bend rules in run ``shaper_route_8``). In run
-``shaper_route_8`` the pins arrived within 4.0 ps of each other at SS
-(placement parasitics) and the group means within 14.8 ps of the
-partitions' register mean; routed, the west strip's registers arrived
-135 ps after the spine's, since its delay buffers were set on placement
-parasitics.
+mean. Each group's arrival below its tap is taken from the placement
+estimate plus that group's offset measured once on global routing's
+parasitics, since routed, in run ``shaper_route_8``, the west strip's
+registers arrived 135 ps after the spine's when the delay buffers had been
+set on the placement estimate alone. A register that the builder leaves on
+a net that also drives its buffers moves to the nearest leaf below that
+net. Trunk and branch nets keep double spacing at minimum width (double
+width broke the kit's width-multiple and bend rules in run
+``shaper_route_8``).
+
+After global routing, a clock net whose guides leave its pins' box by more
+than 10 um gets new guides: the script's own nets a straight line through
+their driver, three gcells wide, on M4 and M6 across or M5 and M7 up the
+spine, and the tree builder's nets their pins' box. The global router had
+sent the hub net round through the south band (552 um of wire for a span
+of 175 um) where the row channel's crossing over the near west column was
+full, which would have put the west groups 300 ps late.
 
 Skew is judged at SS with the 5% derates, early and late, on the unshared
 part of each path. The macros take their clock from their partition's

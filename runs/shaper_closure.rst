@@ -447,3 +447,52 @@ of the port net ``clk`` had an empty connection section (``ODB-0395 cannot
 order clk``, ``RCX-0114``), and OpenSTA refused the file (``STA-1670``). So
 the round gives no extracted figure yet, and it stays out of the chain
 until the port net keeps its wire through it.
+
+Third round
+===========
+
+The round takes ``shaper_route_8``'s open causes into one top run,
+``shaper_route_9``, from the placement stage on, with the partition of
+``preeq_route_3`` unchanged, and puts the repair round on the routed
+database into the chain.
+
+Repair round on ``shaper_route_8``, again
+-----------------------------------------
+
+The round now routes the port net ``clk`` again with the nets of the
+changed cells, and its rules are split into ``make shaper-fill`` (fill and
+the first final report) and ``make shaper-final`` (the round and the final
+report again). On a copy of ``shaper_route_8`` (build/txs_shaper_eco2, 8
+threads) it read setup -364.9 ps and hold -66.7 ps, changed 2,792 cells,
+routed 5,128 nets again and converged (10,547, 422, 272, 129, 116, 114 and
+114 violations in seven passes, 50 minutes). The final report then ran to
+its end. A sign-off run on that database (a configuration pointed at the
+copy, ``-j 3``, not recorded) read:
+
+
+========================================== ===================== =====================
+figure                                     ``shaper_route_8``    after the round
+========================================== ===================== =====================
+setup at SS                                -364.9 ps (516        -133.7 ps (146
+                                           endpoints)            endpoints)
+hold at TT, FF                             -45.0, -55.6 ps       -10.2, -14.3 ps (1 and
+                                                                 4 endpoints, link
+                                                                 inputs)
+slew pins at SS, capacitance drivers       1,626, 59             541, 0
+port register skew at SS                   81.8 ps               68.4 ps
+placement                                  legal                 130 overlaps
+LVS                                        clean                 89 shorts, 2 opens
+========================================== ===================== =====================
+
+The round's timing works, and its database does not pass. The detailed
+placement that legalized the new and resized cells around locked
+neighbours left 130 overlaps where a cell had grown, and the router joined
+their pins (89 shorts inside cells). The router also left three nets of the
+clock's non-default rule open that the round had not touched
+(``clk_trunk_0_out``, ``clk_head_east_strip_out``, and in the first trial
+``clk``), and partial parasitics on three signal nets beside overlapping
+cells. The round now runs a second detailed placement with every cell free
+after the first (on the same copy: 2,246.6 um of displacement in the
+first pass, 122.7 um and at most 1.9 um in the second, and
+``check_placement`` passes), and takes the non-default rule off every net
+before it routes.

@@ -39,6 +39,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# the clock's non-default rule is taken off every net: in the trial on run
+# shaper_route_8 the router, reworking wires round the changed nets, left
+# three nets of that rule open (clk, clk_trunk_0_out, clk_head_east_strip_out)
+# and no net without it
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -52,6 +62,12 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# a resized cell that grew can overlap a locked neighbour, which the first
+# pass does not move: the trial on run shaper_route_8 left 130 overlaps,
+# found by sign-off's placement check, so a second pass moves neighbours too
+detailed_placement
+check_placement -verbose
 
 # wires to changed cells
 set changed 0

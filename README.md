@@ -107,11 +107,14 @@ Open, each with its row in signoff/pending:
   332 partition output nets unbuffered for up to 175 um to return capture
   registers that placement left near `u_out`, window launch wires drawn
   straight over the partitions by the estimate, and the west strip's delay
-  buffers set on placement parasitics. No repair on the routed database is
-  in the chain yet: `make shaper-eco` on a copy of the run estimated setup
-  -138.5 ps and hold met, and its router converged (10,545 to 108 markers
-  in seven passes), but its final report stopped on an empty SPEF entry for
-  the port net `clk`;
+  buffers set on placement parasitics. The repair round on the routed
+  database is now in the chain (`make shaper-final`). On a copy of
+  `shaper_route_8` it brought setup to -133.7 ps, hold to -14.3 ps, slew to
+  541 pins and capacitance to none (sign-off run on the copy, not
+  recorded), but left 130 overlapping cells and three open nets of the
+  clock's non-default rule; the round now legalizes a second time with
+  every cell free and takes that rule off before it routes, which no
+  routed run has judged yet;
 - the clocks: port register skew 81.8 ps and skew across both levels
   158.9 ps, on `u_return` registers far from the taps; clock pin slew
   81.4 ps at TT on 4 `u_out` registers;
@@ -126,10 +129,14 @@ Open, each with its row in signoff/pending:
   `win_data` figures carry the electrical misses above; the partition is
   not re-closed on a second budget;
 - the top's hand-off views (`make shaper-views`), not run;
-- mutants: the draws of these runs left `in_rst_n` stuck at 1 (partition
-  and top draws), `in_tap_read` stuck at 1 and inverted `scan_en` at a
-  stripe's clock gate as survivors; both levels' mutant checks pass their
-  bars, and tests/plan.rst gives the reasons for the last two.
+- mutants: the draws of `preeq_route_3` and `shaper_route_8` left
+  `in_rst_n` stuck at 1 (partition and top draws), `in_tap_read` stuck at 1
+  and inverted `scan_en` at a stripe's clock gate as survivors. The
+  partition bench now sends tap writes and data words while the
+  partition's reset acts, which kills a registered tap write kept through
+  reset; the others change no output that the specification defines, and
+  tests/plan.rst gives how each was run. Both levels' mutant checks pass
+  their bars.
 
 ## Use
 
@@ -143,7 +150,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks; writes build/signoff/summary.rst |
 | `make handoff` | GDS, LEF, netlist, SPEF and SDC of both levels in build/handoff/, with Liberty at SS, TT and FF for the partition and at SS and FF for the top (`handoff-txs_preeq` for the partition alone) |
 | `make preeq-gds`, `make shaper-gds` | one level to GDS |
-| `make shaper-eco` | the repair and router round on the routed top (not yet in the chain; on a copy of `shaper_route_8` its router converged to 108 markers, and its final report stopped on the `clk` net's SPEF) |
+| `make shaper-fill`, `make shaper-final` | the routed top with fill and its first final report; then the repair round on the routed database (slew, capacitance, setup, hold), its nets and the `clk` port net routed again, and the final report again |
 | `make preeq-views` | the partition's LEF and Liberty at SS, TT and FF, one corner a session |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make checks-sim` | scan shift through every chain, the four-state run, the power loop, with their bad cases |
