@@ -51,7 +51,11 @@ the plan, in which nothing was run.
        Run ``shaper_route_8`` moves such registers to leaves (one moved)
        and reads 544.8 ps and 158.9 ps, between u_return registers that
        stand far from every tap, and 81.8 ps of port register skew (limit
-       50). Open
+       50). Run ``shaper_route_9`` holds the port registers beside the
+       partition pins, balances the groups on global routing's offsets and
+       gives a detoured clock net straight guides: 522.4 ps and 134.2 ps,
+       from the output registers to the spine's window launch registers,
+       and 58.4 ps of port register skew. Open
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -70,8 +74,10 @@ the plan, in which nothing was run.
        and its net shared a name). Run ``shaper_route_8``, with two cut
        columns in the M2-to-M7 stacks: the top drops 2.200% on VDD and
        2.167% on VSS, the partition 0.479% and 0.512% (run
-       ``preeq_route_3``), 2.679% added (``make ir-sum``). Closed, at the
-       top's limit
+       ``preeq_route_3``), 2.679% added (``make ir-sum``). Run
+       ``shaper_route_9``, on the same grid: 2.2008% on VDD at
+       ``u_preeq_7``, over the top's limit by 0.0008 point, 2.680% added.
+       Reopened
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -134,7 +140,10 @@ the plan, in which nothing was run.
        ``shaper_route_8``: 3 groups at SS and 2 at FF are negative, worst
        -64.0 ps hold on ``eq_data``; a second budget derived from it
        (``make second-budget``) is not adopted, since its ``eq_data`` and
-       ``win_data`` figures carry unbuffered partition output wires. Open
+       ``win_data`` figures carry unbuffered partition output wires. Run
+       ``shaper_route_9`` places the top's port registers beside the pins;
+       its flat figures are in runs/shaper_closure.rst, and no second
+       budget is adopted yet. Open
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -161,7 +170,9 @@ the plan, in which nothing was run.
        edge pins placed by source and per-layer adjustments (D2), run
        ``shaper_route_7`` ends global routing with 2,614 of overflow;
        with two cut columns in the grid's M2-to-M7 stacks, run
-       ``shaper_route_8`` ends it with 367 (M4 in the row channel). Open
+       ``shaper_route_8`` ends it with 367 (M4 in the row channel); run
+       ``shaper_route_9`` with 246, and routes clean after six passes
+       and again after the repair round. Open until the overflow is 0
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -259,7 +270,9 @@ Later change
        adjustments that move vertical wires from M3 to M5 and M7 to 1,344
        (runs/shaper_closure.rst); 2,614 after the tree (run
        ``shaper_route_7``), 367 with narrower grid stacks (run
-       ``shaper_route_8``), no guide over 600 um
+       ``shaper_route_8``), no guide over 600 um; 246 in run
+       ``shaper_route_9``, 4 guides over 400 um (32), and the hub net's
+       detour replaced by straight guides
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

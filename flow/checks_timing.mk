@@ -53,10 +53,13 @@ flat-timing:
 	exit $$status
 
 # partition port slack, flat against the partition alone, mode func
+# The tables are removed first: a session that stopped on a SPEF once left
+# the table step printing the figures of the run before.
 port-slack:
 	@mkdir -p $(TIMING_OUT)/port_slack
 	@status=0; \
 	$(foreach corner,$(TIMING_CORNERS),\
+	rm -f $(TIMING_OUT)/port_slack/flat_$(corner).tsv $(TIMING_OUT)/port_slack/alone_$(corner).tsv; \
 	$(call timing_flat_env,$(corner)) TIMING_MODE=func TIMING_SDC=constraints/txs_shaper_func.sdc \
 	TIMING_TABLE=$(TIMING_OUT)/port_slack/flat_$(corner).tsv \
 	$(call timing_session,scripts/timing/port_slack.tcl,$(TIMING_OUT)/port_slack/flat_$(corner).log) \

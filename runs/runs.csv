@@ -18,3 +18,5 @@ shaper_route_7,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-
 preeq_route_3,txs_preeq,D=2 25896 cells,GDS and sign-off (PASS; grid to the core and M5/M6 edge band),32255,3724,62.3,15.1,0,,4.3,0,0,shaper_closure.rst
 shaper_place_5,txs_shaper,21183 cells and 8 placed partition views,placement trial and CUGR (grid stacks of full width / two columns / one column),26563,4076,62.5,,,,,1406 / 615 / 481 (CUGR M2-M7),,shaper_closure.rst
 shaper_route_8,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; no repair on the routed database),27687,4215,62.7,-364.9,-75180.0,-47.1,-55.6,367 (CUGR M2-M7),201 router markers; 153 judged DRC markers on clock NDR nets; LVS clean,shaper_closure.rst
+shaper_route_8_repair,txs_shaper,copy of shaper_route_8's routed database,repair round trial and sign-off run (130 overlaps and 3 open clock nets; not recorded),,,,-133.7,-3987.0,,-14.3,,89 LVS shorts and 2 opens,shaper_closure.rst
+shaper_route_9,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; repair round and four router passes on the routed database),29165,4461,63,-49.9,-313.2,-7.6,-15.9,246 (CUGR M2-M7),0 router markers; 124 judged DRC markers (M4.W.3); LVS clean,shaper_closure.rst

@@ -496,3 +496,151 @@ after the first (on the same copy: 2,246.6 um of displacement in the
 first pass, 122.7 um and at most 1.9 um in the second, and
 ``check_placement`` passes), and takes the non-default rule off every net
 before it routes.
+
+``shaper_route_9``
+------------------
+
+Commit 154ee37's flow with the round's fixes of commit 8ef5e7a, from the
+top's placement on (synthesis and floorplan unchanged):
+
+* Port registers beside their pins. Global placement holds each return
+  capture register whose output reaches one register through at most two
+  gates (128 a partition, the ``eq_data`` bits) and each window launch
+  register with its inverter (240 cells a partition) 1.5 and 3 um outside
+  the partition pin that it serves. A first trial that held the clip
+  capture registers too left the clip sum 104.6 ps short at placement, so
+  those stay free. At global routing no guide is longer than 491 um and 4
+  are longer than 400 um (``shaper_route_8``: 526 um and 32, all
+  ``eq_data``).
+* Corridor buffers. The row channel takes repair buffers at half its
+  height's share (183 of 1,817, was 331).
+* Clock offsets. After the tree, CUGR on the whole top measures each
+  group's arrival below its tap against the placement estimate (SS, ps):
+  east +12.6, east strip +5.7, clock gates +21.3, spine +10.1, west +125.3,
+  west strip +13.4. The delay rounds add those offsets; 8 delay buffers.
+* Straight clock guides. In the tree stage's measurement the hub net ran
+  552 um through the south band, which put the west strip's head 307 ps
+  after the hub (66 ps placed). The crossing of the row channel over the
+  near west column carried 188 M4 and 141 M6 nets there against 224 and
+  168 in ``shaper_route_8``, whose hub net zigzagged through it; the
+  global router takes neither the non-default rule nor region adjustments
+  into account, since the same route came out with the rule taken off, at
+  double width, and with the row channel's M4 and M6 capacity cut. In the
+  run's global route the hub net again left its pins' box, by 118.7 um,
+  and flow/txs_shaper/clock_guides.tcl gave it a straight line on M4 and
+  M6; none of the 405 other clock nets left its box by more than 10 um.
+
+After the tree (placement parasitics): setup -10.4 ps, hold +12.0 ps; the
+partition pins from 260.6 to 277.3 ps at SS (16.7 ps apart: at minimum
+width the far columns' branch wires are slower, and the trim found no
+step that narrowed them further). Global routing: overflow 246 (367).
+
+Arrivals after the tree, placement parasitics, ps:
+
+==================== ====== ======== ======== ======== ======== ======== ========
+branch               sinks  SS mean  SS min   SS max   SS gap   FF mean  FF gap
+==================== ====== ======== ======== ======== ======== ======== ========
+partition pins       8      269.3    260.6    277.3             164.2
+partition registers         441.3    433.1    449.3             265.5
+link registers       257    441.7    436.8    471.9    +0.4     264.3    -1.2
+output registers     1,026  468.0    456.6    509.0    +26.6    283.8    +18.3
+clock gates          205    419.3    410.4    428.7    -22.0    238.9    -26.6
+spine                2,076  422.3    414.6    443.2    -19.0    243.7    -21.8
+west                 722    422.8    408.9    436.6    -18.5    266.1    +0.6
+east                 503    440.8    428.1    461.2    -0.5     262.8    -2.6
+==================== ====== ======== ======== ======== ======== ======== ========
+
+(The gaps count without the offsets above. With them the clock gates and
+the spine stand within 10 ps of the partitions' mean, the output registers
+32 ps after it and the west group 107 ps after it: its tree ran longer at
+global routing than placed without leaving its pins' boxes, and a late
+group gets no delay buffer.)
+
+Guide use by part of the floorplan (``make shaper-guide-usage``, from the
+route guides as written before the clock guides were replaced):
+
+===================== ======= ======== ======== ======== ========
+part                  gcells  h use    h over   v use    v over
+===================== ======= ======== ======== ======== ========
+west strip            13,725  6.7%     31       20.1%    1
+east strip            13,725  20.5%    97       41.5%    4,430
+south band            23,535  29.2%    22       9.1%     5
+north band            24,058  28.2%    118      8.7%     22
+row channel           10,460  58.1%    1,362    21.3%    207
+spine                 29,346  27.0%    1,240    49.2%    1,252
+west column channel   9,198   8.3%     44       27.2%    6
+east column channel   9,198   9.0%     4        39.7%    15
+===================== ======= ======== ======== ======== ========
+
+Detailed routing (12 threads, six passes, 69 minutes, 887,167 um of wire,
+nothing above M7)::
+
+  pass          0       1      2      3      4      5      6
+  violations    9,631   766    281    60     7      7      7
+
+(``shaper_route_8``: 10,731 to 198.) The 7 are shorts with a partition's
+cover obstruction: six of one ``u_out`` net 1.9 um inside ``u_preeq_3``'s
+back edge, on M2 to M6, and one of ``eq_clip[14]`` at ``u_preeq_6``'s pin
+edge on M6. No marker lies on a clock net.
+
+The first final report's parasitics read setup -380.1 ps (TNS -235.6 ns)
+and hold -29.0 ps at the flow's corners. The repair round then resized 358
+cells and added 247 buffers for slew and capacitance, brought setup to
++0.4 ps (estimate; 981 cells resized, 741 of them to a faster threshold
+voltage) and hold to +5.0 ps with 243 hold buffers, and changed 1,640 cells
+and 3,628 nets in all.
+
+The router after the round::
+
+  pass          0       1      2      3
+  violations    13,234  328    83     0
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/txs_shaper.toml -j 14 --record``, 29 minutes:
+SIGNOFF FAIL with 23 checks passed. Routing passed in full and failed only
+on its stale pending row, now removed; placement, parasitics, LVS and the
+rest that passed in ``shaper_route_8`` pass again. The ir check read
+2.2008% on VDD at ``u_preeq_7`` against 2.2%, and has a pending row.
+
+========================================== ===================== =====================
+figure                                     ``shaper_route_8``    ``shaper_route_9``
+========================================== ===================== =====================
+setup at SS                                -364.9 ps (516        -49.9 ps (11
+                                           endpoints)            endpoints)
+hold at SS, TT, FF                         -47.1, -45.0, -55.6   -7.6, -8.5, -15.9 ps
+                                           ps                    (6, 11, 51 endpoints)
+slew pins at SS, capacitance drivers       1,626, 59             519, 0
+port register skew at SS, TT               81.8, 82.5 ps         58.4, 50.9 ps
+clock pin slew at TT                       81.4 ps (4 pins)      75.5 ps (5 pins)
+router markers (sign-off's count)          201                   0
+judged DRC markers                         153 in 8 rules        124 in M4.W.3
+LVS                                        clean                 clean
+top drop, VDD                              2.200%                2.2008%
+insertion, skew (``make clock-tree``)      544.8, 158.9 ps       522.4, 134.2 ps
+========================================== ===================== =====================
+
+Causes read from the reports:
+
+* Setup. The 11 endpoints are ``u_link`` to ``u_decode`` paths, the
+  link's data registers in the west strip to the decoder's map registers
+  in the spine.
+* Slew. 90 of the pins are window launch registers' inputs: held beside
+  the far partitions, those registers now take the long wire from the
+  spine on their input side, and the round's ``repair_design`` could not
+  buffer many such drivers on the routed database (``RSZ-0075
+  makeBufferedNet failed``). The return side's wire buffers, ``u_out`` and
+  ``u_decode`` pins make most of the rest.
+* Clock skew and port skew. The output registers arrive about 30 ps after
+  the partitions' register mean (``u_out/smp_valid`` at 522.4 ps), and the
+  delay rounds only delay a group; the spine's window launch registers are
+  the earliest (368.6 ps).
+* DRC. M4.W.3 markers only, in two places (x 300 to 319, y 90 to 110 um
+  and x 80 to 89, y 70 to 89 um); the nets under them are not yet read.
+  The clock nets' width, bend and spacing markers are gone at minimum
+  width.
+
+The partition's sign-off was run again with the bench of commit 789921c
+(``signoff run signoff/txs_preeq.toml -j 2 --record``, 52 minutes):
+SIGNOFF PASS, 28 checks passed, with the figures of ``preeq_route_3``.

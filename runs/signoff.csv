@@ -17,17 +17,17 @@ txs_preeq,wire_length_um,95725
 txs_shaper,bench_cycles,3182
 txs_shaper,bench_latency_cycles,10
 txs_shaper,bench_symbols_per_cycle,32
-txs_shaper,cell_area_um2,4214.54
+txs_shaper,cell_area_um2,4460.68
 txs_shaper,core_area_um2,101423
 txs_shaper,die_area_um2,102112
 txs_shaper,excepted_endpoints,4
 txs_shaper,exceptions,6
-txs_shaper,hold_slack_ns,-0.055648
+txs_shaper,hold_slack_ns,-0.01592
 txs_shaper,latency_spread_cycles,0
 txs_shaper,max_delays_ns,0.5
 txs_shaper,period_ns,1
-txs_shaper,power_mw,238.184
-txs_shaper,setup_slack_ns,-0.364934
+txs_shaper,power_mw,239.725
+txs_shaper,setup_slack_ns,-0.049865
 txs_shaper,synth_cells,21183
 txs_shaper,timed_endpoints,23500
-txs_shaper,wire_length_um,900312
+txs_shaper,wire_length_um,876761

@@ -13,15 +13,17 @@ partition, `txs_preeq`, each with its own tap store in four
 <img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
 The design is **not signed off**. The partition is: `signoff run` gave
-SIGNOFF PASS on its routed database (run `preeq_route_3`, commit 908adf3's
-flow, 28 checks passed). The top was rebuilt in run `shaper_route_8`
-(commit 908adf3's flow, record runs/shaper_closure.rst, "Second round") and
-routed with six detailed passes to GDS; its whole sign-off run gave SIGNOFF
-FAIL with 14 checks passed, five checks open on their pending rows
-(routing, drc, slack, clocks, electrical) and ten that now pass but failed
-on their stale pending rows, since removed. Every check that it misses has
-a row in signoff/pending with its figure. Figures of the top below come
-from that run unless a row names an earlier one.
+SIGNOFF PASS on its routed database (run `preeq_route_3`, 28 checks
+passed), again with the bench of commit 789921c (sign-off run of 24
+December, recorded). The top was rebuilt from placement in run
+`shaper_route_9` (commit 8ef5e7a's flow, record runs/shaper_closure.rst,
+"Third round"), routed clean and repaired on its routed database; its whole
+sign-off run gave SIGNOFF FAIL with 23 checks passed, four open on their
+pending rows (drc, slack, clocks, electrical), ir failed by 0.0008 point
+(now a pending row) and routing failed only on its stale pending row (since
+removed). Every check that it misses has a row in signoff/pending with its
+figure. Figures of the top below come from that run unless a row names an
+earlier one.
 
 ## RTL freeze
 
@@ -43,23 +45,23 @@ each partition by its Liberty view; flat timing reads both netlists.
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
 | partition output to scale | at most 8 cycles | 4 | `make power-loop` |
 | partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,255 placed and routed | `preeq_route_2` |
-| top cells | about 14,000 (size bar 21,000) | 19,259 counted by sign-off's size check (21,183 synthesized), 27,687 placed and routed | `shaper_route_8` |
+| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 29,165 placed and routed | `shaper_route_9` |
 | partition setup at SS, hold at FF | 0 | +15.1 ps, +4.3 ps (sign-off, extracted) | `preeq_route_3` |
 | partition clock, pin to mean register | 150 to 210 ps | 172.0 ps SS, 101.3 ps FF (views); skew 30.3 ps | `preeq_route_3` |
 | partition clock pin slew at TT | 60 ps | 56.9 ps | `preeq_route_3` |
 | partition IR drop | 0.8% | 0.51% | `preeq_route_3` |
 | partition utilization at start | 54% | 54.07% | `preeq_route_3` |
-| SLVT share | at most 28% | 6.08% whole design; 6.51% partition, 2.07% top | `shaper_route_8`, `make slvt-share` |
+| SLVT share | at most 28% | 6.19% whole design; 6.51% partition, 3.38% top | `shaper_route_9`, `make slvt-share` |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | `make channel-widths` |
 | partition DRC, router | 0 | 0 and 0 | `preeq_route_3` |
-| top setup at SS, hold at FF | 0 | -364.9 ps, -55.6 ps (sign-off, extracted; partitions by their views; -529.3 and -12.7 ps in `shaper_route_7`); no repair on the routed database | `shaper_route_8` |
-| top global-route overflow | 0 | 367 (2,614 in `shaper_route_7`), longest guide 526 um | `shaper_route_8` |
-| top routing and deck | 0 | 201 router markers after six passes (1,365 in `shaper_route_7`), LVS clean; 153 judged DRC markers, all on the double-width clock nets | `shaper_route_8` |
-| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 4.0 ps; groups from -10.7 to +14.8 ps (SS, placement parasitics) | `shaper_route_8` |
-| port register skew | 50 ps | 81.8 ps SS, 82.5 TT, 78.5 FF on `u_return` registers (passed in `shaper_route_7`) | `shaper_route_8` |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 544.8 ps, 158.9 ps at SS with derates, both at `u_return` registers (397.8 and 138.8 ps in `shaper_route_7`) | `shaper_route_8`, `make clock-tree` |
+| top setup at SS, hold at FF | 0 | -49.9 ps (11 endpoints), -15.9 ps (51 endpoints) (sign-off, extracted; partitions by their views; -364.9 and -55.6 ps in `shaper_route_8`), after the repair round on the routed database | `shaper_route_9` |
+| top global-route overflow | 0 | 246 (367 in `shaper_route_8`); 4 guides over 400 um (32), the hub net's detour replaced by straight guides | `shaper_route_9` |
+| top routing and deck | 0 | 0 router markers after the repair round (7 before it; 201 in `shaper_route_8`), LVS clean; 124 judged DRC markers, all M4.W.3, in two places | `shaper_route_9` |
+| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 16.7 ps; groups from -22.0 to +26.6 ps (SS, placement parasitics), from -8.9 to +32.3 ps with global routing's offsets, west +106.8 ps | `shaper_route_9` |
+| port register skew | 50 ps | 58.4 ps SS, 50.9 TT, FF passes, at `u_out/smp_valid` (81.8 ps in `shaper_route_8`) | `shaper_route_9` |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 522.4 ps, 134.2 ps at SS with derates, from `u_out` to `u_window` registers (544.8 and 158.9 ps in `shaper_route_8`) | `shaper_route_9`, `make clock-tree` |
 | flat timing, func | 0 | setup -364.9 ps SS and -0.8 ps FF, hold -43.5 ps SS and -64.0 ps FF (-2,134.8 and -280.5 ps SS in `shaper_route_5`) | `shaper_route_8`, `make flat-timing` |
-| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.679%, VSS 2.679% (top 2.200% and 2.167%, partition 0.479% and 0.512%; 3.614% and 3.298% in `shaper_route_5`) | `shaper_route_8`, `make ir-sum` |
+| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.680%, VSS 2.679% (top 2.201% and 2.167%, over its 2.2% by 0.0008 point on VDD; partition 0.479% and 0.512%) | `shaper_route_9`, `make ir-sum` |
 | partition port slack, func | first budget | alone: setup 61.2 ps SS (`eq_data`), hold 34.7 ps FF; flat by instance: 3 groups negative at SS, 2 at FF, worst -64.0 ps hold (22, 31 and -821.5 ps in `shaper_route_5`; runs/port_slack_SS.rst, _FF.rst) | `shaper_route_8`, `make port-slack` |
 | scan shift | every chain | partition 6 chains of 233 and 234; top 52 chains, 16,013 flops; both on routed databases | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
@@ -98,38 +100,37 @@ cut columns (CUGR overflow 2,614 to 367); the clock-tree buffers are on the
 supplies and their nets named apart from them, so every sign-off check can
 read the netlist (grid, parasitics, rtl, structure, crossings, equiv, power,
 gatesim, ir and lvs pass); the top's drop is within its 2.2% (2.200%).
+Done in the third (run `shaper_route_9`): the top's registers at the
+partitions' ports are held beside their pins during placement (no guide of
+a partition output over 400 um, was 32; capacitance misses 59 to none);
+the clock groups are balanced on global routing's offsets below their
+taps; a clock net that global routing sends round gets straight guides
+(the hub net, 552 um at global routing); the row channel takes half its
+share of corridor buffers; the clock nets keep minimum width (the clock's
+153 DRC markers are gone); and the repair round on the routed database is
+in the chain, with a second legalization and without the clock's
+non-default rule (setup -380.1 to -49.9 ps, router markers 7 to 0).
 
 Open, each with its row in signoff/pending:
 
-- the top's timing and electrical limits: setup -364.9 ps at SS, hold
-  -47.1 ps SS and -55.6 ps FF, output setup -57.4 ps on 13 pins, slew on
-  1,626 pins and capacitance on 59 drivers. The causes are in the record:
-  332 partition output nets unbuffered for up to 175 um to return capture
-  registers that placement left near `u_out`, window launch wires drawn
-  straight over the partitions by the estimate, and the west strip's delay
-  buffers set on placement parasitics. The repair round on the routed
-  database is now in the chain (`make shaper-final`). On a copy of
-  `shaper_route_8` it brought setup to -133.7 ps, hold to -14.3 ps, slew to
-  541 pins and capacitance to none (sign-off run on the copy, not
-  recorded), but left 130 overlapping cells and three open nets of the
-  clock's non-default rule; the round now legalizes a second time with
-  every cell free and takes that rule off before it routes, which no
-  routed run has judged yet;
-- the clocks: port register skew 81.8 ps and skew across both levels
-  158.9 ps, on `u_return` registers far from the taps; clock pin slew
-  81.4 ps at TT on 4 `u_out` registers;
-- routing and DRC: 201 router markers (135 rect-only and all 153 judged
-  DRC markers on the double-width clock nets, 59 shorts against the
-  partitions' cover obstructions); 367 of global overflow was left when
-  detailed routing started. The tree script now gives those nets double
-  spacing at minimum width, not yet in a routed run;
-- flat timing and the port slack table fail on the first budget (see the
-  table above); the second budget was derived from `shaper_route_8`
-  (`make second-budget`) but not adopted, since its `eq_data` and
-  `win_data` figures carry the electrical misses above; the partition is
-  not re-closed on a second budget;
+- the top's timing: setup -49.9 ps at SS on 11 link-to-decoder endpoints,
+  hold -7.6 ps SS, -8.5 ps TT and -15.9 ps FF on scan and link inputs;
+- slew over its limit on 519 pins at SS, on the window launch registers'
+  inputs beside the far partitions, the return side's buffers, `u_out` and
+  `u_decode`, where the repair round's `repair_design` could not buffer
+  (RSZ-0075);
+- the clocks: port register skew 58.4 ps at SS (limit 50) and skew across
+  both levels 134.2 ps (limit 100), with the output registers about 30 ps
+  after the partitions' register mean; clock pin slew 75.5 ps at TT on 5
+  `u_link` registers;
+- DRC: 124 judged M4.W.3 markers in two places, whose nets are not yet
+  read;
+- the top's drop: 2.2008% on VDD against 2.2%;
+- flat timing and the port slack table on the first budget (see the table
+  above); the second budget is not adopted, and the partition is not
+  re-closed on one;
 - the top's hand-off views (`make shaper-views`), not run;
-- mutants: the draws of `preeq_route_3` and `shaper_route_8` left
+- mutants: the draws of `preeq_route_3`, `shaper_route_8` and `shaper_route_9` left
   `in_rst_n` stuck at 1 (partition and top draws), `in_tap_read` stuck at 1
   and inverted `scan_en` at a stripe's clock gate as survivors. The
   partition bench now sends tap writes and data words while the
