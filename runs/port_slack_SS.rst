@@ -1,5 +1,5 @@
 .. Copied from build/checks/port_slack/port_slack_SS.rst, written by make port-slack
-.. (scripts/timing) on the sign-off runs of shaper_route_8 and preeq_route_3.
+.. (scripts/timing) on the sign-off runs of shaper_route_9 and preeq_route_3.
 
 Partition port slack at SS
 ==========================
@@ -8,95 +8,95 @@ Worst slack in ps of each port group of every partition instance, timed flat thr
 extracted parasitics, against the partition alone with its budget constraints in mode func.
 A group without a constrained path shows none.
 
-=========  =========  ====  ==========  ===========  =========  ==========  ========
+=========  =========  ====  ==========  ===========  =========  ==========  ====
 instance   port       bits  setup flat  setup alone  hold flat  hold alone  note
-=========  =========  ====  ==========  ===========  =========  ==========  ========
-u_preeq_0  eq_clip    5     382.8       115.2        273.7      160.3
-u_preeq_0  eq_data    128   -29.2       61.2         135.8      115.5       negative
-u_preeq_0  rst_n      1     147.0       206.2        588.0      46.7
+=========  =========  ====  ==========  ===========  =========  ==========  ====
+u_preeq_0  eq_clip    5     526.3       115.2        236.2      160.3
+u_preeq_0  eq_data    128   631.4       61.2         54.9       115.5
+u_preeq_0  rst_n      1     245.4       206.2        492.7      46.7
 u_preeq_0  scan_en    1     none        none         none       none
-u_preeq_0  scan_in    6     123.4       184.8        90.8       43.7
-u_preeq_0  scan_out   6     25.1        106.2        302.8      115.3
-u_preeq_0  tap_addr   6     363.8       208.1        198.8      44.1
-u_preeq_0  tap_read   1     483.3       181.1        339.8      69.4
-u_preeq_0  tap_write  1     296.0       181.3        514.2      70.7
-u_preeq_0  win_data   120   43.7        193.2        85.8       42.1
-u_preeq_0  win_valid  1     294.8       172.1        503.1      76.4
-u_preeq_1  eq_clip    5     669.8       115.2        126.3      160.3
-u_preeq_1  eq_data    128   634.4       61.2         66.5       115.5
-u_preeq_1  rst_n      1     391.6       206.2        376.9      46.7
+u_preeq_0  scan_in    6     49.8        184.8        133.4      43.7
+u_preeq_0  scan_out   6     20.5        106.2        278.5      115.3
+u_preeq_0  tap_addr   6     265.3       208.1        322.0      44.1
+u_preeq_0  tap_read   1     418.4       181.1        402.8      69.4
+u_preeq_0  tap_write  1     387.8       181.3        438.1      70.7
+u_preeq_0  win_data   120   616.2       193.2        47.3       42.1
+u_preeq_0  win_valid  1     335.0       172.1        475.3      76.4
+u_preeq_1  eq_clip    5     587.7       115.2        178.1      160.3
+u_preeq_1  eq_data    128   610.7       61.2         80.4       115.5
+u_preeq_1  rst_n      1     331.6       206.2        419.3      46.7
 u_preeq_1  scan_en    1     none        none         none       none
-u_preeq_1  scan_in    6     199.6       184.8        63.1       43.7
-u_preeq_1  scan_out   6     118.4       106.2        195.5      115.3
-u_preeq_1  tap_addr   6     217.3       208.1        294.6      44.1
-u_preeq_1  tap_read   1     558.6       181.1        274.7      69.4
-u_preeq_1  tap_write  1     480.7       181.3        346.6      70.7
-u_preeq_1  win_data   120   583.0       193.2        59.9       42.1
-u_preeq_1  win_valid  1     386.5       172.1        422.7      76.4
-u_preeq_2  eq_clip    5     671.5       115.2        118.1      160.3
-u_preeq_2  eq_data    128   623.3       61.2         60.4       115.5
-u_preeq_2  rst_n      1     441.9       206.2        332.5      46.7
+u_preeq_1  scan_in    6     211.1       184.8        55.1       43.7
+u_preeq_1  scan_out   6     88.1        106.2        221.6      115.3
+u_preeq_1  tap_addr   6     362.1       208.1        252.0      44.1
+u_preeq_1  tap_read   1     503.7       181.1        326.7      69.4
+u_preeq_1  tap_write  1     494.1       181.3        341.8      70.7
+u_preeq_1  win_data   120   718.8       193.2        45.4       42.1
+u_preeq_1  win_valid  1     434.4       172.1        385.3      76.4
+u_preeq_2  eq_clip    5     585.0       115.2        141.9      160.3
+u_preeq_2  eq_data    128   625.4       61.2         70.4       115.5
+u_preeq_2  rst_n      1     351.1       206.2        403.6      46.7
 u_preeq_2  scan_en    1     none        none         none       none
-u_preeq_2  scan_in    6     190.5       184.8        68.4       43.7
-u_preeq_2  scan_out   6     102.8       106.2        211.2      115.3
-u_preeq_2  tap_addr   6     188.4       208.1        314.5      44.1
-u_preeq_2  tap_read   1     510.5       181.1        320.1      69.4
-u_preeq_2  tap_write  1     407.2       181.3        415.6      70.7
-u_preeq_2  win_data   120   591.3       193.2        63.9       42.1
-u_preeq_2  win_valid  1     454.7       172.1        358.4      76.4
-u_preeq_3  eq_clip    5     432.8       115.2        252.1      160.3
-u_preeq_3  eq_data    128   627.5       61.2         51.5       115.5
-u_preeq_3  rst_n      1     123.6       206.2        610.4      46.7
+u_preeq_2  scan_in    6     188.1       184.8        54.7       43.7
+u_preeq_2  scan_out   6     114.0       106.2        202.6      115.3
+u_preeq_2  tap_addr   6     318.7       208.1        329.9      44.1
+u_preeq_2  tap_read   1     436.5       181.1        390.9      69.4
+u_preeq_2  tap_write  1     432.1       181.3        398.6      70.7
+u_preeq_2  win_data   120   615.5       193.2        58.5       42.1
+u_preeq_2  win_valid  1     476.4       172.1        345.3      76.4
+u_preeq_3  eq_clip    5     541.5       115.2        236.4      160.3
+u_preeq_3  eq_data    128   632.7       61.2         46.8       115.5
+u_preeq_3  rst_n      1     288.3       206.2        456.2      46.7
 u_preeq_3  scan_en    1     none        none         none       none
-u_preeq_3  scan_in    6     52.8        184.8        138.9      43.7
-u_preeq_3  scan_out   6     3.3         106.2        282.3      115.3
-u_preeq_3  tap_addr   6     20.3        208.1        427.6      44.1
-u_preeq_3  tap_read   1     360.0       181.1        455.3      69.4
-u_preeq_3  tap_write  1     322.4       181.3        492.1      70.7
-u_preeq_3  win_data   120   -8.2        193.2        184.0      42.1        negative
-u_preeq_3  win_valid  1     372.1       172.1        431.7      76.4
-u_preeq_4  eq_clip    5     419.4       115.2        280.9      160.3
-u_preeq_4  eq_data    128   17.7        61.2         126.2      115.5
-u_preeq_4  rst_n      1     427.4       206.2        327.9      46.7
+u_preeq_3  scan_in    6     79.4        184.8        139.5      43.7
+u_preeq_3  scan_out   6     27.8        106.2        284.6      115.3
+u_preeq_3  tap_addr   6     176.5       208.1        432.6      44.1
+u_preeq_3  tap_read   1     335.1       181.1        481.8      69.4
+u_preeq_3  tap_write  1     328.6       181.3        490.5      70.7
+u_preeq_3  win_data   120   578.5       193.2        60.6       42.1
+u_preeq_3  win_valid  1     393.7       172.1        418.0      76.4
+u_preeq_4  eq_clip    5     429.8       115.2        250.6      160.3
+u_preeq_4  eq_data    128   624.3       61.2         42.5       115.5
+u_preeq_4  rst_n      1     539.6       206.2        241.9      46.7
 u_preeq_4  scan_en    1     none        none         none       none
-u_preeq_4  scan_in    6     185.8       184.8        69.7       43.7
-u_preeq_4  scan_out   6     42.2        106.2        278.9      115.3
-u_preeq_4  tap_addr   6     390.3       208.1        308.9      44.1
-u_preeq_4  tap_read   1     446.3       181.1        372.1      69.4
-u_preeq_4  tap_write  1     472.2       181.3        351.4      70.7
-u_preeq_4  win_data   120   74.9        193.2        86.2       42.1
-u_preeq_4  win_valid  1     303.9       172.1        493.5      76.4
-u_preeq_5  eq_clip    5     635.4       115.2        157.9      160.3
-u_preeq_5  eq_data    128   611.6       61.2         80.1       115.5
-u_preeq_5  rst_n      1     591.0       206.2        190.4      46.7
+u_preeq_4  scan_in    6     112.5       184.8        87.2       43.7
+u_preeq_4  scan_out   6     58.1        106.2        258.6      115.3
+u_preeq_4  tap_addr   6     212.8       208.1        284.4      44.1
+u_preeq_4  tap_read   1     450.0       181.1        374.0      69.4
+u_preeq_4  tap_write  1     318.5       181.3        497.4      70.7
+u_preeq_4  win_data   120   570.0       193.2        60.3       42.1
+u_preeq_4  win_valid  1     326.2       172.1        477.2      76.4
+u_preeq_5  eq_clip    5     637.2       115.2        146.5      160.3
+u_preeq_5  eq_data    128   600.3       61.2         87.0       115.5
+u_preeq_5  rst_n      1     644.2       206.2        148.1      46.7
 u_preeq_5  scan_en    1     none        none         none       none
-u_preeq_5  scan_in    6     215.3       184.8        52.3       43.7
-u_preeq_5  scan_out   6     109.6       106.2        193.5      115.3
-u_preeq_5  tap_addr   6     177.9       208.1        495.6      44.1
-u_preeq_5  tap_read   1     553.1       181.1        278.7      69.4
-u_preeq_5  tap_write  1     555.7       181.3        278.2      70.7
-u_preeq_5  win_data   120   604.2       193.2        57.7       42.1
-u_preeq_5  win_valid  1     409.1       172.1        400.3      76.4
-u_preeq_6  eq_clip    5     669.0       115.2        130.0      160.3
-u_preeq_6  eq_data    128   617.4       61.2         -18.9      115.5       negative
-u_preeq_6  rst_n      1     610.6       206.2        175.0      46.7
+u_preeq_5  scan_in    6     221.6       184.8        19.3       43.7
+u_preeq_5  scan_out   6     77.9        106.2        220.3      115.3
+u_preeq_5  tap_addr   6     111.6       208.1        207.1      44.1
+u_preeq_5  tap_read   1     529.4       181.1        302.3      69.4
+u_preeq_5  tap_write  1     465.3       181.3        366.0      70.7
+u_preeq_5  win_data   120   730.4       193.2        39.8       42.1
+u_preeq_5  win_valid  1     516.6       172.1        304.7      76.4
+u_preeq_6  eq_clip    5     661.7       115.2        125.1      160.3
+u_preeq_6  eq_data    128   607.5       61.2         79.7       115.5
+u_preeq_6  rst_n      1     544.8       206.2        222.8      46.7
 u_preeq_6  scan_en    1     none        none         none       none
-u_preeq_6  scan_in    6     211.3       184.8        47.1       43.7
-u_preeq_6  scan_out   6     132.7       106.2        182.8      115.3
-u_preeq_6  tap_addr   6     169.1       208.1        506.2      44.1
-u_preeq_6  tap_read   1     487.2       181.1        340.4      69.4
-u_preeq_6  tap_write  1     494.1       181.3        337.2      70.7
-u_preeq_6  win_data   120   581.9       193.2        63.8       42.1
-u_preeq_6  win_valid  1     466.0       172.1        347.8      76.4
-u_preeq_7  eq_clip    5     431.0       115.2        261.7      160.3
-u_preeq_7  eq_data    128   603.0       61.2         17.7       115.5
-u_preeq_7  rst_n      1     394.3       206.2        362.2      46.7
+u_preeq_6  scan_in    6     207.6       184.8        35.6       43.7
+u_preeq_6  scan_out   6     117.4       106.2        209.9      115.3
+u_preeq_6  tap_addr   6     104.2       208.1        276.7      44.1
+u_preeq_6  tap_read   1     469.3       181.1        360.0      69.4
+u_preeq_6  tap_write  1     378.8       181.3        444.4      70.7
+u_preeq_6  win_data   120   705.3       193.2        48.5       42.1
+u_preeq_6  win_valid  1     557.9       172.1        267.6      76.4
+u_preeq_7  eq_clip    5     508.0       115.2        213.2      160.3
+u_preeq_7  eq_data    128   624.4       61.2         53.5       115.5
+u_preeq_7  rst_n      1     439.3       206.2        316.2      46.7
 u_preeq_7  scan_en    1     none        none         none       none
-u_preeq_7  scan_in    6     117.6       184.8        127.0      43.7
-u_preeq_7  scan_out   6     47.3        106.2        258.2      115.3
-u_preeq_7  tap_addr   6     67.2        208.1        549.9      44.1
-u_preeq_7  tap_read   1     405.1       181.1        414.9      69.4
-u_preeq_7  tap_write  1     329.2       181.3        485.0      70.7
-u_preeq_7  win_data   120   30.4        193.2        116.0      42.1
-u_preeq_7  win_valid  1     371.5       172.1        431.6      76.4
-=========  =========  ====  ==========  ===========  =========  ==========  ========
+u_preeq_7  scan_in    6     155.8       184.8        107.3      43.7
+u_preeq_7  scan_out   6     45.3        106.2        252.1      115.3
+u_preeq_7  tap_addr   6     55.6        208.1        351.1      44.1
+u_preeq_7  tap_read   1     378.3       181.1        442.2      69.4
+u_preeq_7  tap_write  1     307.1       181.3        508.5      70.7
+u_preeq_7  win_data   120   555.2       193.2        61.4       42.1
+u_preeq_7  win_valid  1     493.1       172.1        328.6      76.4
+=========  =========  ====  ==========  ===========  =========  ==========  ====

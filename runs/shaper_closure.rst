@@ -644,3 +644,29 @@ Causes read from the reports:
 The partition's sign-off was run again with the bench of commit 789921c
 (``signoff run signoff/txs_preeq.toml -j 2 --record``, 52 minutes):
 SIGNOFF PASS, 28 checks passed, with the figures of ``preeq_route_3``.
+
+Own checks on the sign-off run's netlists and parasitics:
+
+* ``make clock-tree``: insertion 522.4 ps (limit 595), skew 134.2 ps
+  (limit 100), from ``u_out/smp_valid`` late to ``u_window/win_data[154]``
+  early; partitions 54.6 ps inside.
+* ``make flat-timing``: func SS setup -49.9 ps (TNS -313.2 ps) and hold
+  -5.9 ps; FF hold -15.9 ps (TNS -263.7 ps) in both modes, FF setup met.
+* ``make port-slack``: at SS every port group passes flat; at FF four miss
+  hold (``u_preeq_4/eq_data`` -7.5 ps, ``u_preeq_5/win_data`` -4.5 ps,
+  ``u_preeq_0/eq_data`` -2.6 ps, ``u_preeq_1/win_data`` -0.6 ps). With the
+  port registers beside the pins, ``eq_data`` and ``win_data`` hold stand
+  up to 58.7 ps worse flat than alone, past the 25 ps rule: the first
+  budget's hold figures assumed wire between pin and register. A first
+  attempt at this check ran beside ``make flat-timing`` in the same work
+  folder, its sessions stopped on half-written SPEF copies, and its table
+  step printed the previous run's figures; the rule now clears the tables
+  first, and the figures above come from a run of its own.
+* ``make ir-sum``: 2.680% on VDD and 2.679% on VSS (limit 3%), passes.
+* ``make slvt-share``: 6.19% of the whole design (3.38% in the top).
+
+Left for the next round: the second budget from this flat run (hold at the
+partition outputs and inputs now that the registers sit at the pins), the
+output registers' clock about 30 ps late, the window launch registers'
+input slew, the M4.W.3 markers' nets and the top's last 0.0008 point of
+drop.

@@ -60,9 +60,9 @@ each partition by its Liberty view; flat timing reads both netlists.
 | partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 16.7 ps; groups from -22.0 to +26.6 ps (SS, placement parasitics), from -8.9 to +32.3 ps with global routing's offsets, west +106.8 ps | `shaper_route_9` |
 | port register skew | 50 ps | 58.4 ps SS, 50.9 TT, FF passes, at `u_out/smp_valid` (81.8 ps in `shaper_route_8`) | `shaper_route_9` |
 | clock insertion, skew across both levels | 595 ps, 100 ps | 522.4 ps, 134.2 ps at SS with derates, from `u_out` to `u_window` registers (544.8 and 158.9 ps in `shaper_route_8`) | `shaper_route_9`, `make clock-tree` |
-| flat timing, func | 0 | setup -364.9 ps SS and -0.8 ps FF, hold -43.5 ps SS and -64.0 ps FF (-2,134.8 and -280.5 ps SS in `shaper_route_5`) | `shaper_route_8`, `make flat-timing` |
+| flat timing, func | 0 | setup -49.9 ps SS, FF passes; hold -5.9 ps SS and -15.9 ps FF (-364.9 and -64.0 ps in `shaper_route_8`) | `shaper_route_9`, `make flat-timing` |
 | static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.680%, VSS 2.679% (top 2.201% and 2.167%, over its 2.2% by 0.0008 point on VDD; partition 0.479% and 0.512%) | `shaper_route_9`, `make ir-sum` |
-| partition port slack, func | first budget | alone: setup 61.2 ps SS (`eq_data`), hold 34.7 ps FF; flat by instance: 3 groups negative at SS, 2 at FF, worst -64.0 ps hold (22, 31 and -821.5 ps in `shaper_route_5`; runs/port_slack_SS.rst, _FF.rst) | `shaper_route_8`, `make port-slack` |
+| partition port slack, func | first budget | every group passes flat at SS; at FF 4 groups miss hold, worst -7.5 ps (`u_preeq_4/eq_data`), and `eq_data` and `win_data` hold are up to 58.7 ps worse flat than alone (runs/port_slack_SS.rst, _FF.rst) | `shaper_route_9`, `make port-slack` |
 | scan shift | every chain | partition 6 chains of 233 and 234; top 52 chains, 16,013 flops; both on routed databases | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
 
