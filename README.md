@@ -163,8 +163,8 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
 on the placed partition and on the top's synthesized netlist. It passed on
-a clean clone of commit a48806b with an empty HOME in 11 min 45 s, beside
-a 12-thread detailed routing run.
+a clean clone of commit e340f5d with an empty HOME in 9 min 49 s, beside
+the own timing checks on 8 threads.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes.
