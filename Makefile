@@ -19,7 +19,7 @@ PREEQ_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PREEQ_CONFIG) WORK_HOME=$(PREEQ) FLOW_VARIANT=base \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PREEQ_SYNTH_DONT_USE)"
 PREEQ_ORFS_RESULTS = $(PREEQ)/results/asap7/txs_preeq/base
-PREEQ_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl
+PREEQ_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl constraints/txs_budget_second.tcl
 PREEQ_COMMON = $(PREEQ_FLOW)/common.tcl $(PREEQ_FLOW)/layout.tcl $(PREEQ)/settings.tcl $(PREEQ_SDC)
 
 # An own stage reads the previous database and writes its own. It is redone

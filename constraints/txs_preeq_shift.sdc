@@ -26,7 +26,7 @@ set_driving_cell -lib_cell $preeq_input_driver [all_inputs -no_clocks]
 # port loads
 set_load $preeq_output_load [all_outputs]
 
-# port budgets
+# port budgets, first budget
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -34,3 +34,24 @@ set_input_delay {*}$outside -max $preeq_input_max [all_inputs -no_clocks]
 set_input_delay {*}$outside -min $preeq_input_min [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $preeq_output_max [all_outputs]
 set_output_delay {*}$outside -min $preeq_output_min [all_outputs]
+
+# second budget
+# Per port group, from the flat run of shaper_route_9 (worst instance with
+# 10 ps of margin, doc/plan.rst, "Second budget"); each figure replaces the
+# first budget's for its group.
+source constraints/txs_budget_second.tcl
+foreach {group figures} $preeq_budget_second {
+  set inputs [get_ports -quiet -filter "direction == input" $group]
+  set outputs [get_ports -quiet -filter "direction == output" $group]
+  if {[llength $inputs] + [llength $outputs] == 0} {
+    error "second budget: no port $group"
+  }
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max [dict get $figures max] $inputs
+    set_input_delay {*}$outside -min [dict get $figures min] $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max [dict get $figures max] $outputs
+    set_output_delay {*}$outside -min [dict get $figures min] $outputs
+  }
+}

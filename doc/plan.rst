@@ -315,3 +315,46 @@ register and from its register to an output pin. The second budget is set
 from the first flat run with extracted parasitics, port by port, from the
 worst of the eight instances and at least 10 ps inside it. Under it, no port
 path may be more than 25 ps worse flat than at partition level.
+
+Second budget
+~~~~~~~~~~~~~
+
+Derived by ``make second-budget`` (scripts/timing/second_budget.py) from the
+port slack tables of run shaper_route_9, the first top that routed without
+detoured clock nets, with its designed tree and extracted parasitics at both
+levels (setup at SS, hold at FF), and copied unchanged into
+constraints/txs_budget_second.tcl; the first budget stays in
+constraints/txs_budget.tcl. Run shaper_route_5's flat figures were not used:
+its 38 detoured nets and its stock tree (552 ps clock slew at four partition
+pins) set them, not the budget. For each port group the top's share in the
+flat run is the first figure plus what the worst instance lost flat against
+the partition alone; the second budget gives the top that share and 10 ps
+more for setup, and 10 ps less for hold. The partition SDCs apply it group by
+group after the first budget, and the sign-off configuration's port entries
+follow it. Setup shares fall where the top's launch and capture registers
+now stand beside the pins (eq_data 650 to 120.9 ps, win_data 650 to 298.0 ps)
+and rise where the top's path runs farther than planned (scan_in, tap_addr);
+hold shares fall below zero on the outputs whose capture registers stand
+beside the pins on late clock branches (eq_data -68.7 ps: the partition now
+holds its outputs 68.7 ps past its register mean).
+
+=========== ====== ======== ======== =========== ======== ======== =========== ==========================
+group       dir    max 1st  max 2nd  set by      flat     alone    min 1st     min 2nd / set by, flat, alone
+=========== ====== ======== ======== =========== ======== ======== =========== ==========================
+eq_clip     out       650.0    345.4 u_preeq_4      429.8    115.2         0.0 -22.2 u_preeq_6, 59.2, 71.4
+eq_data     out       650.0    120.9 u_preeq_5      600.3     61.2         0.0 -68.7 u_preeq_4, -7.5, 51.2
+rst_n       in        650.0    620.8 u_preeq_0      245.4    206.2        50.0 56.4 u_preeq_5, 57.5, 41.1
+scan_in     in        650.0    795.0 u_preeq_0       49.8    184.8        50.0 1.3 u_preeq_5, 2.7, 41.4
+scan_out    out       650.0    745.7 u_preeq_0       20.5    106.2         0.0 31.7 u_preeq_1, 100.1, 58.4
+tap_addr    in        650.0    812.5 u_preeq_7       55.6    208.1        50.0 101.3 u_preeq_5, 100.1, 38.8
+tap_read    in        650.0    506.0 u_preeq_3      335.1    181.1        50.0 138.4 u_preeq_5, 148.9, 50.5
+tap_write   in        650.0    534.2 u_preeq_7      307.1    181.3        50.0 159.7 u_preeq_1, 171.5, 51.8
+win_data    in        650.0    298.0 u_preeq_7      555.2    193.2        50.0 0.8 u_preeq_5, -4.5, 34.7
+win_valid   in        650.0    505.9 u_preeq_4      326.2    172.1        50.0 70.2 u_preeq_6, 84.3, 54.1
+=========== ====== ======== ======== =========== ======== ======== =========== ==========================
+
+Figures in ps from the mean register clock arrival; flat and alone are the
+setup slack (SS) or hold slack (FF) of the instance that set the figure, on
+the first budget. The routed partition's clock latency, pin to register mean
+at SS, is 172.0 ps (planned 180); the top's tree balances to the latency
+that each view records.

@@ -16,7 +16,7 @@ SHAPER_PARTITION_DB ?= build/txs_preeq/6_final.odb
 SHAPER_PARTITION_ROUTED = $(findstring 6_final,$(SHAPER_PARTITION_DB))
 SHAPER_PARTITION_SPEF = $(if $(SHAPER_PARTITION_ROUTED),$(basename $(SHAPER_PARTITION_DB)).spef)
 SHAPER_PARTITION_SETTINGS = build/txs_preeq/settings.tcl
-SHAPER_PARTITION_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl
+SHAPER_PARTITION_SDC = constraints/txs_preeq_func.sdc constraints/txs_budget.tcl constraints/txs_budget_second.tcl
 SHAPER_PARTITION_LATENCY = $(if $(SHAPER_PARTITION_ROUTED),,$(shell sed -n 's/^set preeq_clock_latency *\([0-9.]*\).*/\1/p' constraints/txs_budget.tcl))
 SHAPER_ABSTRACT ?= $(if $(SHAPER_PARTITION_ROUTED),build/txs_preeq/views,$(SHAPER)/abstract)
 

@@ -117,7 +117,11 @@ foreach net [$block getNets] {
       }
     }
   }
-  set across [expr {[lindex $pin_box 2] - [lindex $pin_box 0] >= [lindex $pin_box 3] - [lindex $pin_box 1]}]
+  # a strip head stands in the row channel, the only way across the
+  # partitions' rows, and its line runs along it even where its tap is
+  # farther up the strip than across
+  set across [expr {[lindex $pin_box 2] - [lindex $pin_box 0] >= [lindex $pin_box 3] - [lindex $pin_box 1]
+    || ($driver ne "NULL" && [string match clk_head_* [[$driver getInst] getName]])}]
   if {$across} {
     set line_layer M6
     set connect_layer M5

@@ -135,7 +135,10 @@ foreach iterm $registers {
   if {$x < $west_strip} {
     set group west_strip
   } elseif {$x > $east_strip} {
-    set group east_strip
+    # the output registers, 1,026 of them along the whole east edge, split
+    # at the row channel (see taps)
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set group [expr {$pin_y > $row_y ? "east_strip_north" : "east_strip_south"}]
   } elseif {$x < $spine_west} {
     set group west
   } elseif {$x > $spine_east} {
@@ -164,9 +167,23 @@ foreach iterm $gates {
 }
 
 # taps
-# The strips' taps stand in the row channel at the strips' middles, each
-# behind a head halfway from the hub. The others stand at their groups'
-# centers, on the row channel's middle line or, in the spine, on the trunk.
+# The west strip's tap stands in the row channel at the strip's middle,
+# behind a head halfway from the hub. The east strip holds the output
+# registers along the die's whole height: under one tap in the row channel
+# (run shaper_route_9) they reached 456.6 to 509.0 ps at the slow corner on
+# the tree stage's estimate, 26.6 ps after the partitions' register mean on
+# average, and sign-off's port register skew read 58.4 ps (limit 50) at
+# u_out/smp_valid. Each half of the strip has a tap toward its registers'
+# center and a head of its own halfway from the hub, so that each tree
+# spans half the height. A tap stands at most 40 um from the row channel:
+# at its registers' center, 75 um away, the head's held net ran 155 um and
+# the tree builder's clock net repair stopped on it (RSZ-3006), and with the
+# heads moved along the channel to shorten it, the hub's net reached
+# farther and the partition pins spread over 28.6 ps against 16.7 (trials on
+# run shaper_route_9's placement); 117 um passed the repair. The others
+# stand at their groups' centers, on the row channel's middle line or, in
+# the spine, on the trunk.
+set tap_reach [ord::microns_to_dbu 40]
 set taps {}
 dict for {group members} $groups {
   switch $group {
@@ -174,9 +191,11 @@ dict for {group members} $groups {
       set x [expr {([$die xMin] + $west_strip) / 2}]
       set y $row_y
     }
-    east_strip {
+    east_strip_north -
+    east_strip_south {
       set x [expr {($east_strip + [$die xMax]) / 2}]
-      set y $row_y
+      set y [clock_center $members y]
+      set y [expr {$row_y + max(-$tap_reach, min($tap_reach, $y - $row_y))}]
     }
     spine {
       set x $port_x
@@ -189,7 +208,7 @@ dict for {group members} $groups {
   }
   set tap [clock_buffer clk_tap_$group BUFx12_ASAP7_75t_R $x $y $members]
   lappend taps $tap
-  if {[string match *_strip $group]} {
+  if {[string match *_strip* $group]} {
     lappend built [clock_buffer clk_head_$group BUFx16f_ASAP7_75t_R [expr {($port_x + $x) / 2}] $row_y \
       [list [$tap findITerm A]]]
   }
