@@ -211,12 +211,15 @@ handoff-txs_preeq: preeq-gds preeq-views
 	cp $(addprefix $(PREEQ)/6_final.,gds v spef sdc) $(HANDOFF)/txs_preeq/
 	cp $(addprefix $(PREEQ)/views/txs_preeq,.lef _SS.lib _TT.lib _FF.lib _latency_SS.txt _latency_TT.txt \
 		_latency_FF.txt) $(HANDOFF)/txs_preeq/
+	cp constraints/txs_preeq_func.sdc constraints/txs_preeq_shift.sdc constraints/txs_budget.tcl \
+		constraints/txs_budget_second.tcl $(HANDOFF)/txs_preeq/
 	ls -l $(HANDOFF)/txs_preeq
 
 handoff-txs_shaper: shaper-gds shaper-views
 	mkdir -p $(HANDOFF)/txs_shaper
 	cp $(addprefix $(SHAPER)/6_final.,gds v spef sdc) $(HANDOFF)/txs_shaper/
-	cp $(addprefix $(SHAPER)/views/txs_shaper,.lef _SS.lib _FF.lib) $(HANDOFF)/txs_shaper/
+	cp $(addprefix $(SHAPER)/views/txs_shaper,.lef _SS.lib _TT.lib _FF.lib) $(HANDOFF)/txs_shaper/
+	cp constraints/txs_shaper_func.sdc constraints/txs_shaper_shift.sdc constraints/txs_budget.tcl $(HANDOFF)/txs_shaper/
 	ls -l $(HANDOFF)/txs_shaper
 
 # full sign-off

@@ -207,7 +207,7 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 # passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
+		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
@@ -247,7 +247,7 @@ shaper-bumps: $(SHAPER)/2_2_power.odb
 # views of the same corner
 .PHONY: shaper-views
 SHAPER_VIEWS = $(SHAPER)/views
-shaper-views: $(SHAPER_VIEWS)/txs_shaper_SS.lib $(SHAPER_VIEWS)/txs_shaper_FF.lib
+shaper-views: $(SHAPER_VIEWS)/txs_shaper_SS.lib $(SHAPER_VIEWS)/txs_shaper_TT.lib $(SHAPER_VIEWS)/txs_shaper_FF.lib
 
 $(SHAPER_VIEWS)/txs_shaper_%.lib: $(SHAPER)/6_final.odb $(SHAPER_ABSTRACT)/txs_preeq_%.lib flow/abstract.tcl
 	ABSTRACT_ODB=$(SHAPER)/6_final.odb ABSTRACT_SETTINGS=$(SHAPER_PARTITION_SETTINGS) \

@@ -50,12 +50,15 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+source [file join [file dirname [info script]] detour_buffers.tcl]
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # hold repair stops with RSZ-0060 at its buffer limit; what it placed stays
-# and the misses left are in the final report
-if { [catch { repair_timing -hold -hold_margin 5 -allow_setup_violations } message] } {
+# and the misses left are in the final report. In run shaper_route_9 it
+# stopped at the default 20% and its 5 ps margin left -15.9 ps at FF after
+# extraction, as the rerouted nets came out longer than estimated.
+if { [catch { repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations } message] } {
   puts "eco: hold repair stopped: $message"
 }
 detailed_placement
