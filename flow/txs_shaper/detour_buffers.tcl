@@ -20,6 +20,17 @@ set detour_cell BUFx4_ASAP7_75t_R
 # nets whose pins stand closer are left alone (the slew misses of run
 # shaper_route_9 that were read had drivers 70 um or more from their loads)
 set detour_span_min [ord::microns_to_dbu 40]
+# Only nets whose far loads come within 20 ps of the 320 ps slew limit at
+# the first final report's parasitics get buffers.
+set detour_slew 300.0
+# Each buffer adds about 90 ps at SS (BUFx4 with 120 um of wire), and repair
+# estimates the new nets as straight lines, so it cannot see what they cost
+# once routed. In run shaper_route_10 three BUFx4 went in series on a
+# BUFx12f net of u_decode (385 um of wire for 84 um between its pins), and
+# sign-off read -211.8 ps of setup on 798 paths from u_fifo/head_seen
+# through it; the slew test alone would have kept it. A net is buffered
+# only with 100 ps of setup slack at its driver for each buffer.
+set detour_slack 100.0
 
 set block [ord::get_db_block]
 set partition_boxes {}
@@ -195,6 +206,14 @@ foreach net [$block getNets] {
   set ly1 [tcl::mathfunc::max {*}$lys]
   set span [expr {abs(($lx0 + $lx1) / 2 - $dx) + abs(($ly0 + $ly1) / 2 - $dy)}]
   if {$span < $detour_span_min} continue
+  set slew 0.0
+  foreach iterm $cluster {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && $pin ne "NULL"} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$slew < $detour_slew} continue
   set edges [detour_graph [$net getWire]]
   set length 0
   dict for {point list} $edges {
@@ -232,6 +251,12 @@ foreach net [$block getNets] {
     if {$place ne ""} {
       lappend places $place
     }
+  }
+  set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set slack [get_property $driver_pin slack_max]
+  if {$slack < $detour_slack * [llength $places]} {
+    puts [format "detour buffers: %s left, %.1f ps of setup slack for %d buffers" [$net getName] $slack [llength $places]]
+    continue
   }
   if {[llength $places]} {
     lappend detour_plans [list [$net getName] $span $path_length $places \
