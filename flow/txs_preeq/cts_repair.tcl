@@ -16,7 +16,11 @@ proc ungated_leaf {inst} {
   }
 }
 
+# A leaf takes one macro at most. In run preeq_route_4 two macros shared a
+# leaf of 17 registers, and clock pin slew at TT reached 67.3 ps (limit 60)
+# at its far registers.
 set block [ord::get_db_block]
+set taken {}
 foreach entry $::txs_macro_clocks {
   lassign $entry macro root
   set iterm [$macro findITerm clk]
@@ -27,6 +31,7 @@ foreach entry $::txs_macro_clocks {
     if {![string match clkbuf_leaf_* [$inst getName]] || ![ungated_leaf $inst]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
+    if {[$net getName] in $taken} continue
     lassign [$output getAvgXY] found x y
     set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
     if {$distance < $nearest_distance} {
@@ -38,6 +43,7 @@ foreach entry $::txs_macro_clocks {
     error "cts: no leaf buffer of $root for [$macro getName]"
   }
   $iterm connect $nearest
+  lappend taken [$nearest getName]
   puts [format "cts: %s clock on %s, %.1f um from its driver" [$macro getName] [$nearest getName] \
     [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }

@@ -13,7 +13,10 @@ export TXS_FLOW_SDC = constraints/txs_preeq_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 30
-export SETUP_SLACK_MARGIN = 0
+# The tree stage's repair read +0.1 ps at its worst endpoint in run
+# preeq_route_4, and sign-off read -8.8 ps at scan_out[4] on the routed
+# database, so the repair keeps a setup margin for routing.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 12
 
 # routing

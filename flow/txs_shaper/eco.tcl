@@ -114,37 +114,6 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 }
 detailed_route {*}$route_args
 
-# markers left
-# The router can stall on a few nets against a partition's edge: in run
-# shaper_route_10 three u_out nets kept six M6 shorts with u_preeq_3's VSS
-# pins through the last passes. Their wires are destroyed and routed afresh,
-# twice at most.
-proc marker_nets { report } {
-  set nets {}
-  set source [open $report]
-  while { [gets $source line] >= 0 } {
-    if { ![regexp {^\s*srcs:} $line] } continue
-    foreach item [lrange $line 1 end] {
-      if { [regexp {^net:(.+)$} $item -> name] && $name ni {VDD VSS} && $name ni $nets } {
-        lappend nets $name
-      }
-    }
-  }
-  close $source
-  return $nets
-}
-for { set round 1 } { $round <= 2 } { incr round } {
-  set names [marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  if { [llength $names] == 0 } break
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts $report "eco: markers round $round, [llength $names] nets routed afresh: [join $names]"
-  detailed_route {*}$route_args
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
