@@ -55,7 +55,11 @@ the plan, in which nothing was run.
        partition pins, balances the groups on global routing's offsets and
        gives a detoured clock net straight guides: 522.4 ps and 134.2 ps,
        from the output registers to the spine's window launch registers,
-       and 58.4 ps of port register skew. Open
+       and 58.4 ps of port register skew. Run ``shaper_route_10`` gives
+       each half of the east strip a tree of its own: sign-off's port
+       register skew and clock pin slew pass at every corner. Open for
+       the skew across both levels (see runs/shaper_closure.rst, "Fourth
+       round")
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -136,14 +140,17 @@ the plan, in which nothing was run.
        registers 1.1 ps ahead of the partitions' mean after the tree, run
        ``shaper_route_5``). The routed top breaks it at the far partitions'
        clock pins (see R2): flat, 22 port groups at SS and 31 at FF are
-       negative (runs/port_slack_SS.rst and _FF.rst). Run
+       negative (runs/port_slack_first_SS.rst and _FF.rst). Run
        ``shaper_route_8``: 3 groups at SS and 2 at FF are negative, worst
        -64.0 ps hold on ``eq_data``; a second budget derived from it
        (``make second-budget``) is not adopted, since its ``eq_data`` and
        ``win_data`` figures carry unbuffered partition output wires. Run
        ``shaper_route_9`` places the top's port registers beside the pins;
-       its flat figures are in runs/shaper_closure.rst, and no second
-       budget is adopted yet. Open
+       its flat figures set the second budget (constraints/
+       txs_budget_second.tcl, doc/plan.rst), adopted in run
+       ``preeq_route_4``, whose views record 169.6 ps at SS and 99.0 ps
+       at FF; the top of ``shaper_route_10`` is balanced to them. Open
+       until the partition passes on the second budget
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.

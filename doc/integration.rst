@@ -150,12 +150,13 @@ insertion, both levels               450 ps, 473 ps with the 5% late derate
 skew, both levels                    55 ps, about 75 ps with 5% derates
 ==================================== ==========================================
 
-The routed partition measures 172.1 ps at SS, 126.7 ps at TT and 101.3 ps at
-FF from its clock pin to its mean register (run ``preeq_route_2``). The
-insertion delay that the chip sees is the plan's 450 ps at SS until the next
-run of the top, which builds a new tree, is routed. Its routed insertion and
-skew are not yet measured. Once it is routed, the top's Liberty views carry
-the routed latency in their port arcs.
+The routed partition measures 169.6 ps at SS, 124.4 ps at TT and 99.0 ps at
+FF from its clock pin to its mean register on the second budget (run
+``preeq_route_4``). In run ``shaper_route_10`` the latest register or macro
+clock pin of both levels is reached 526.2 ps after the ``clk`` port at SS
+with derates (``make clock-tree``), and the skew across both levels is
+165.5 ps against the plan's 100 ps. The top's Liberty views, once built by
+``make shaper-views``, carry the routed latency in their port arcs.
 
 Port budgets
 ------------

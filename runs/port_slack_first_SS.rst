@@ -1,5 +1,5 @@
 .. Copied from build/checks/port_slack/port_slack_SS.rst, written by make port-slack
-.. (scripts/timing) on the sign-off runs of shaper_route_9 and preeq_route_3.
+.. (scripts/timing) on the sign-off runs of shaper_route_9 and preeq_route_3, first budget.
 
 Partition port slack at SS
 ==========================

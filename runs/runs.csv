@@ -20,3 +20,7 @@ shaper_place_5,txs_shaper,21183 cells and 8 placed partition views,placement tri
 shaper_route_8,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; no repair on the routed database),27687,4215,62.7,-364.9,-75180.0,-47.1,-55.6,367 (CUGR M2-M7),201 router markers; 153 judged DRC markers on clock NDR nets; LVS clean,shaper_closure.rst
 shaper_route_8_repair,txs_shaper,copy of shaper_route_8's routed database,repair round trial and sign-off run (130 overlaps and 3 open clock nets; not recorded),,,,-133.7,-3987.0,,-14.3,,89 LVS shorts and 2 opens,shaper_closure.rst
 shaper_route_9,txs_shaper,21183 cells and 8 routed partition views,GDS and sign-off run (six detailed passes; repair round and four router passes on the routed database),29165,4461,63,-49.9,-313.2,-7.6,-15.9,246 (CUGR M2-M7),0 router markers; 124 judged DRC markers (M4.W.3); LVS clean,shaper_closure.rst
+preeq_route_4,txs_preeq,D=2 25896 cells,GDS and sign-off on the second budget (FAIL: scan_out setup in func; clock pin slew at TT),32712,3759,62.9,-8.8,,,3.5,,0 router markers; DRC and LVS pass,shaper_closure.rst
+preeq_route_5,txs_preeq,D=2 25896 cells,trial to GDS and sign-off (setup margin 15 ps; one macro a leaf; FAIL: one scan input hold at FF),,3768,63.0,28.2,,,-1.5,,0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_route_10,txs_shaper,21183 cells and 8 routed partition views of preeq_route_4,GDS and sign-off run (repair round with buffers on every detoured net),,4538,64.1,-211.8,-127100.0,-0.3,-5.6,227 (CUGR M2-M7),6 router markers; 208 judged DRC markers (M4.W.3); 1 LVS short,shaper_closure.rst
+shaper_route_10_repair,txs_shaper,routed database of shaper_route_10,repair round again (detour buffers by slew and slack; markers routed afresh) and sign-off run,29467,4491,63.4,-36.1,-199.8,-0.3,-4.5,227 (CUGR M2-M7),14 router markers; 168 judged DRC markers (M4.W.3); 2 LVS shorts,shaper_closure.rst

@@ -291,7 +291,7 @@ Diagnosis, read from the reports and the database:
 
 Own checks on this run: flat timing fails (func SS setup -2,134.8 ps, hold
 -280.5 ps; FF -1,477.5 and -269.0 ps); the port slack table by instance is
-in runs/port_slack_SS.rst and _FF.rst (22 and 31 negative groups flat);
+in runs/port_slack_first_SS.rst and _FF.rst (22 and 31 negative groups flat);
 clock tree fails (986.9 ps, 532.2 ps); IR sum fails (VDD 3.614%, VSS
 3.298%); scan shift passes through all 52 chains of the routed top (4,789
 own flops and 8 x 1,403); SLVT share 5.91% whole; channel widths pass.

@@ -12,18 +12,19 @@ partition, `txs_preeq`, each with its own tap store in four
 <img src="doc/images/txs_preeq_routed.png" width="160" alt="routed partition">
 <img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
-The design is **not signed off**. The partition is: `signoff run` gave
-SIGNOFF PASS on its routed database (run `preeq_route_3`, 28 checks
-passed), again with the bench of commit 789921c (sign-off run of 24
-December, recorded). The top was rebuilt from placement in run
-`shaper_route_9` (commit 8ef5e7a's flow, record runs/shaper_closure.rst,
-"Third round"), routed clean and repaired on its routed database; its whole
-sign-off run gave SIGNOFF FAIL with 23 checks passed, four open on their
-pending rows (drc, slack, clocks, electrical), ir failed by 0.0008 point
-(now a pending row) and routing failed only on its stale pending row (since
-removed). Every check that it misses has a row in signoff/pending with its
-figure. Figures of the top below come from that run unless a row names an
-earlier one.
+The design is **not signed off**. The partition passed sign-off on the
+first budget (run `preeq_route_3`). Closed again on the second budget in
+run `preeq_route_4` (commit 53534d1), it misses output setup on `scan_out`
+by 8.8 ps in mode func and clock pin slew at TT by 7.3 ps on one leaf, so
+its sign-off run gives SIGNOFF OPEN with 26 checks passed and those two
+checks and the record on their pending rows. A trial with the fixes of
+both causes (`preeq_route_5`) leaves one hold miss of 1.5 ps at a scan
+input. The top was rebuilt from synthesis on `preeq_route_4`'s views in
+run `shaper_route_10` (commit a7e0a82's flow, with the repair round of
+commit 57095b4, record runs/shaper_closure.rst, "Fourth round"); its
+sign-off run gives SIGNOFF FAIL, as listed below. Every check that either
+level misses has a row in signoff/pending with its figure. Figures of the
+top below come from that run unless a row names an earlier one.
 
 ## RTL freeze
 
@@ -44,25 +45,25 @@ each partition by its Liberty view; flat timing reads both netlists.
 | throughput | 32 symbols a cycle | 32.00 | bench `workload` |
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
 | partition output to scale | at most 8 cycles | 4 | `make power-loop` |
-| partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,255 placed and routed | `preeq_route_2` |
-| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 29,165 placed and routed | `shaper_route_9` |
-| partition setup at SS, hold at FF | 0 | +15.1 ps, +4.3 ps (sign-off, extracted) | `preeq_route_3` |
-| partition clock, pin to mean register | 150 to 210 ps | 172.0 ps SS, 101.3 ps FF (views); skew 30.3 ps | `preeq_route_3` |
-| partition clock pin slew at TT | 60 ps | 56.9 ps | `preeq_route_3` |
+| partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,712 placed and routed | `preeq_route_4` |
+| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 29,467 placed and routed | `shaper_route_10` |
+| partition setup at SS, hold at FF | 0 | first budget: +15.1 ps, +4.3 ps (`preeq_route_3`); second budget: -8.8 ps at `scan_out[4]` in mode func, +3.5 ps (`preeq_route_4`); trial with a 15 ps setup margin: +28.2 ps, -1.5 ps at `scan_in[0]` (`preeq_route_5`) (sign-off, extracted) | as named |
+| partition clock, pin to mean register | 150 to 210 ps | 169.6 ps SS, 124.4 ps TT, 99.0 ps FF (views) | `preeq_route_4` |
+| partition clock pin slew at TT | 60 ps | 67.3 ps on one leaf that took two tap macros (`preeq_route_4`); within 60 ps with one macro a leaf (`preeq_route_5`); 56.9 ps in `preeq_route_3` | as named |
 | partition IR drop | 0.8% | 0.51% | `preeq_route_3` |
 | partition utilization at start | 54% | 54.07% | `preeq_route_3` |
-| SLVT share | at most 28% | 6.19% whole design; 6.51% partition, 3.38% top | `shaper_route_9`, `make slvt-share` |
+| SLVT share | at most 28% | 6.29% whole design; 6.65% partition, 3.08% top | `shaper_route_10`, `make slvt-share` |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | `make channel-widths` |
 | partition DRC, router | 0 | 0 and 0 | `preeq_route_3` |
-| top setup at SS, hold at FF | 0 | -49.9 ps (11 endpoints), -15.9 ps (51 endpoints) (sign-off, extracted; partitions by their views; -364.9 and -55.6 ps in `shaper_route_8`), after the repair round on the routed database | `shaper_route_9` |
-| top global-route overflow | 0 | 246 (367 in `shaper_route_8`); 4 guides over 400 um (32), the hub net's detour replaced by straight guides | `shaper_route_9` |
-| top routing and deck | 0 | 0 router markers after the repair round (7 before it; 201 in `shaper_route_8`), LVS clean; 124 judged DRC markers, all M4.W.3, in two places | `shaper_route_9` |
-| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 16.7 ps; groups from -22.0 to +26.6 ps (SS, placement parasitics), from -8.9 to +32.3 ps with global routing's offsets, west +106.8 ps | `shaper_route_9` |
-| port register skew | 50 ps | 58.4 ps SS, 50.9 TT, FF passes, at `u_out/smp_valid` (81.8 ps in `shaper_route_8`) | `shaper_route_9` |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 522.4 ps, 134.2 ps at SS with derates, from `u_out` to `u_window` registers (544.8 and 158.9 ps in `shaper_route_8`) | `shaper_route_9`, `make clock-tree` |
-| flat timing, func | 0 | setup -49.9 ps SS, FF passes; hold -5.9 ps SS and -15.9 ps FF (-364.9 and -64.0 ps in `shaper_route_8`) | `shaper_route_9`, `make flat-timing` |
+| top setup at SS, hold at FF | 0 | -36.1 ps (17 endpoints, `u_link` to `u_decode`), -4.5 ps (3 endpoints, `enc_data` inputs) (sign-off, extracted; partitions by their views; -49.9 and -15.9 ps in `shaper_route_9`), after the repair round on the routed database | `shaper_route_10` |
+| top global-route overflow | 0 | 227 (246 in `shaper_route_9`) | `shaper_route_10` |
+| top routing and deck | 0 | 14 router markers (sign-off: 4 M6 shorts, 2 LVS shorts) on three `u_out` nets at `u_preeq_3`'s east edge; 168 judged DRC markers, all M4.W.3 (0 markers, LVS clean and 124 M4.W.3 in `shaper_route_9`) | `shaper_route_10` |
+| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 19.2 ps; groups from -41.6 to +9.3 ps (SS, placement parasitics), the east strip halves +7.3 and +9.3 ps (+26.6 ps as one group in `shaper_route_9`) | `shaper_route_10` |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | both pass at every corner (58.4 ps and 75.5 ps in `shaper_route_9`) | `shaper_route_10` |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 526.2 ps, 165.5 ps at SS with derates, late at a tap macro of `u_preeq_5` on the leaf that took two macros (134.2 ps in `shaper_route_9`) | `shaper_route_10`, `make clock-tree` |
+| flat timing | 0 | func setup -36.1 ps SS (17 endpoints), hold +16.2 ps SS and +3.4 ps FF; FF setup and mode shift pass (-49.9 and -15.9 ps in `shaper_route_9`) | `shaper_route_10`, `make flat-timing` |
 | static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.680%, VSS 2.679% (top 2.201% and 2.167%, over its 2.2% by 0.0008 point on VDD; partition 0.479% and 0.512%) | `shaper_route_9`, `make ir-sum` |
-| partition port slack, func | first budget | every group passes flat at SS; at FF 4 groups miss hold, worst -7.5 ps (`u_preeq_4/eq_data`), and `eq_data` and `win_data` hold are up to 58.7 ps worse flat than alone (runs/port_slack_SS.rst, _FF.rst) | `shaper_route_9`, `make port-slack` |
+| partition port slack, func | second budget; no path 25 ps worse flat than alone | every group passes flat (worst +29.0 ps setup SS, +9.3 ps hold FF); four groups break the 25 ps rule, `u_preeq_3` and `u_preeq_0` `rst_n` setup (103.4 and 36.2 ps) and `u_preeq_5` `tap_read` and `tap_write` hold (51.6 and 29.5 ps) (runs/port_slack_SS.rst, _FF.rst; first budget in runs/port_slack_first_*.rst) | `shaper_route_10`, `make port-slack` |
 | scan shift | every chain | partition 6 chains of 233 and 234; top 52 chains, 16,013 flops; both on routed databases | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
 
@@ -111,24 +112,38 @@ share of corridor buffers; the clock nets keep minimum width (the clock's
 in the chain, with a second legalization and without the clock's
 non-default rule (setup -380.1 to -49.9 ps, router markers 7 to 0).
 
+Done in the fourth (runs `preeq_route_4` and `shaper_route_10`,
+runs/shaper_closure.rst, "Fourth round"): the second budget, derived from
+`shaper_route_9`'s flat run, is in constraints/txs_budget_second.tcl
+beside the first, with its table in doc/plan.rst; the partition was
+closed again on it and the top rebuilt from synthesis on its views; each
+half of the east strip has a clock tree of its own, and sign-off's port
+register skew and clock pin slew pass at every corner; flat hold passes
+at SS and FF; the repair round puts buffers along detoured routes where
+slew fails and setup slack allows.
+
 Open, each with its row in signoff/pending:
 
-- the top's timing: setup -49.9 ps at SS on 11 link-to-decoder endpoints,
-  hold -7.6 ps SS, -8.5 ps TT and -15.9 ps FF on scan and link inputs;
-- slew over its limit on 519 pins at SS, on the window launch registers'
-  inputs beside the far partitions, the return side's buffers, `u_out` and
-  `u_decode`, where the repair round's `repair_design` could not buffer
-  (RSZ-0075);
-- the clocks: port register skew 58.4 ps at SS (limit 50) and skew across
-  both levels 134.2 ps (limit 100), with the output registers about 30 ps
-  after the partitions' register mean; clock pin slew 75.5 ps at TT on 5
-  `u_link` registers;
-- DRC: 124 judged M4.W.3 markers in two places, whose nets are not yet
-  read;
-- the top's drop: 2.2008% on VDD against 2.2%;
-- flat timing and the port slack table on the first budget (see the table
-  above); the second budget is not adopted, and the partition is not
-  re-closed on one;
+- the partition on the second budget (`preeq_route_4`): `scan_out`
+  setup -8.8 ps in mode func, and clock pin slew 67.3 ps at TT on a leaf
+  that took two tap macros. The trial `preeq_route_5` fixes both (setup
+  margin 15 ps, one macro a leaf; flow changes in commit 2ced3d7) and
+  misses hold by 1.5 ps at a scan input; the top has not been rebuilt on it;
+- the top's timing: setup -36.1 ps at SS on 17 link-to-decoder endpoints,
+  hold -4.5 ps at FF on `enc_data` inputs;
+- slew over its limit on 404 pins at SS; with buffers on every detoured
+  net the first trial of the repair round had 148 pins but lost 211.8 ps
+  of setup;
+- routing: 14 router markers, 4 M6 shorts and 2 LVS shorts, on three
+  `u_out` nets at `u_preeq_3`'s east edge; routing them afresh twice in
+  the repair round made 6 markers 14, and the step is taken out again
+  (commit 2ced3d7; the flow at that commit is not yet run);
+- DRC: 168 judged M4.W.3 markers, whose nets are not yet read;
+- the top's drop: 2.2098% on VDD against 2.2%;
+- skew across both levels 165.5 ps (limit 100), late at the partition
+  leaf with two macros;
+- the 25 ps rule on four port groups; `make port-slack` writes the table
+  but does not judge the rule, which was read from its CSV for this run;
 - the top's hand-off views (`make shaper-views`), not run;
 - mutants: the draws of `preeq_route_3`, `shaper_route_8` and `shaper_route_9` left
   `in_rst_n` stuck at 1 (partition and top draws), `in_tap_read` stuck at 1
@@ -137,7 +152,8 @@ Open, each with its row in signoff/pending:
   partition's reset acts, which kills a registered tap write kept through
   reset; the others change no output that the specification defines, and
   tests/plan.rst gives how each was run. Both levels' mutant checks pass
-  their bars.
+  their bars, again in the sign-off runs of `preeq_route_4` and
+  `shaper_route_10`.
 
 ## Use
 
@@ -149,7 +165,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks; writes build/signoff/summary.rst |
-| `make handoff` | GDS, LEF, netlist, SPEF and SDC of both levels in build/handoff/, with Liberty at SS, TT and FF for the partition and at SS and FF for the top (`handoff-txs_preeq` for the partition alone) |
+| `make handoff` | GDS, LEF, netlist, SPEF and SDC of both levels in build/handoff/, with Liberty at SS, TT and FF and the SDC of each mode (`handoff-txs_preeq` for the partition alone) |
 | `make preeq-gds`, `make shaper-gds` | one level to GDS |
 | `make shaper-fill`, `make shaper-final` | the routed top with fill and its first final report; then the repair round on the routed database (slew, capacitance, setup, hold), its nets and the `clk` port net routed again, and the final report again |
 | `make preeq-views` | the partition's LEF and Liberty at SS, TT and FF, one corner a session |
