@@ -22,7 +22,9 @@ both causes (`preeq_route_5`) leaves one hold miss of 1.5 ps at a scan
 input. The top was rebuilt from synthesis on `preeq_route_4`'s views in
 run `shaper_route_10` (commit a7e0a82's flow, with the repair round of
 commit 57095b4, record runs/shaper_closure.rst, "Fourth round"); its
-sign-off run gives SIGNOFF FAIL, as listed below. Every check that either
+sign-off run with this commit's pending rows gives SIGNOFF OPEN with 23
+checks passed and routing, ir, drc, lvs, slack, electrical and levels
+open. Every check that either
 level misses has a row in signoff/pending with its figure. Figures of the
 top below come from that run unless a row names an earlier one.
 
@@ -179,8 +181,8 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
 on the placed partition and on the top's synthesized netlist. It passed on
-a clean clone of commit e340f5d with an empty HOME in 9 min 49 s, beside
-the own timing checks on 8 threads.
+a clean clone of commit 2300917 with an empty HOME in 8 min 1 s, beside
+a sign-off run of the top at `-j 10`.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes.
