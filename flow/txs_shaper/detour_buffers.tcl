@@ -16,7 +16,6 @@ set detour_ratio 2.0
 set detour_min [ord::microns_to_dbu 150]
 set detour_step [ord::microns_to_dbu 120]
 set detour_cluster [ord::microns_to_dbu 20]
-set detour_cell BUFx4_ASAP7_75t_R
 # nets whose pins stand closer are left alone (the slew misses of run
 # shaper_route_9 that were read had drivers 70 um or more from their loads)
 set detour_span_min [ord::microns_to_dbu 40]
@@ -29,8 +28,15 @@ set detour_slew 300.0
 # BUFx12f net of u_decode (385 um of wire for 84 um between its pins), and
 # sign-off read -211.8 ps of setup on 798 paths from u_fifo/head_seen
 # through it; the slew test alone would have kept it. A net is buffered
-# only with 100 ps of setup slack at its driver for each buffer.
+# only with 100 ps of setup slack at its driver for each buffer, or where
+# its far loads reach 450 ps of slew: there the slew costs the loads more
+# than the buffers do (in the same run u_decode/_08015_, a BUFx3 at the end
+# of a 330 um detour, took 379 ps with 0.80 ns at its input, and the path
+# through it missed by 36.1 ps).
 set detour_slack 100.0
+set detour_slew_always 450.0
+# BUFx8 in place of BUFx4, which took about 90 ps with 120 um of wire
+set detour_cell BUFx8_ASAP7_75t_R
 
 set block [ord::get_db_block]
 set partition_boxes {}
@@ -254,7 +260,7 @@ foreach net [$block getNets] {
   }
   set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set slack [get_property $driver_pin slack_max]
-  if {$slack < $detour_slack * [llength $places]} {
+  if {$slack < $detour_slack * [llength $places] && $slew < $detour_slew_always} {
     puts [format "detour buffers: %s left, %.1f ps of setup slack for %d buffers" [$net getName] $slack [llength $places]]
     continue
   }

@@ -52,13 +52,18 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source [file join [file dirname [info script]] detour_buffers.tcl]
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# the round estimates new and rerouted nets as straight lines: in run
+# shaper_route_10 it estimated setup at -3.8 ps and sign-off read -36.1 ps on
+# the u_link to u_decode paths, so setup is repaired with a 30 ps margin
+repair_timing -setup -setup_margin 30 -repair_tns 100
 
 # hold repair stops with RSZ-0060 at its buffer limit; what it placed stays
 # and the misses left are in the final report. In run shaper_route_9 it
 # stopped at the default 20% and its 5 ps margin left -15.9 ps at FF after
-# extraction, as the rerouted nets came out longer than estimated.
-if { [catch { repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations } message] } {
+# extraction, as the rerouted nets came out longer than estimated; in
+# shaper_route_10 a 10 ps margin left -4.5 ps (enc_data[245] to u_link).
+if { [catch { repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -allow_setup_violations } message] } {
   puts "eco: hold repair stopped: $message"
 }
 detailed_placement
