@@ -102,7 +102,7 @@ endef
 
 checks-timing-bad:
 	@rm -rf $(TIMING_CASES)
-	python3 tests/cases/flat_case.py $(TIMING_CASES) --variant slow --variant unannotated \
+	python3 tests/cases/flat_case.py $(TIMING_CASES) --variant slow --variant late_window --variant unannotated \
 		--variant clock_late --variant clock_skew
 	$(TIMING_CASE) flat-timing port-slack clock-tree TIMING_OUT=$(TIMING_CASE_OUT)/good \
 		>$(TIMING_CASE_OUT)/good.log 2>&1 || { cat $(TIMING_CASE_OUT)/good.log; exit 1; }
@@ -121,6 +121,8 @@ checks-timing-bad:
 		TIMING_PARTITIONS=u_preeq_0,^ERROR instances of txs_preeq in txs_shaper are)
 	$(call timing_bad_case,port-slack,port_slack_slow_path,TIMING_CORNERS=SS \
 		TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top_slow.spef,^FAIL u_preeq_[01]/win_data: flat setup -)
+	$(call timing_bad_case,port-slack,port_slack_worse_flat,TIMING_CORNERS=SS \
+		TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top_late_window.spef,^FAIL u_preeq_1/win_data: setup [0-9.]+ ps worse flat than alone)
 	$(call timing_bad_case,clock-tree,clock_tree_skew,TIMING_TOP_SPEF=$(TIMING_CASES)/clock_tree_skew.spef,^FAIL skew .* is above 100 ps)
 	$(call timing_bad_case,clock-tree,clock_tree_late,TIMING_TOP_SPEF=$(TIMING_CASES)/clock_tree_late.spef,^FAIL insertion .* is above 595 ps)
 	$(SECOND_BUDGET) tests/cases/second_budget_SS.csv tests/cases/second_budget_FF.csv \

@@ -62,6 +62,11 @@ if {[dict keys $alone] ne "alone"} { stop "the partition's own table holds [dict
 set alone [dict get $alone alone]
 set groups [lsort [dict keys $alone]]
 
+# Setup is judged at SS and hold at FF, where each is signed off; the other
+# figures are shown only. Any corner but FF reads the slow libraries, as SS.
+set rule_limit 25
+set rule_check [expr {$corner eq "FF" ? "hold" : "setup"}]
+
 # rows
 set rows {}
 foreach instance $partitions {
@@ -80,13 +85,29 @@ foreach instance $partitions {
     }
     lassign [dict get $flat $instance $group] flat_bits setup hold
     if {$flat_bits != $bits} { fail "$instance/$group has $flat_bits bits flat and $bits alone" }
-    set note ""
-    if {abs($setup) > 1e20 && abs($alone_setup) < 1e20} { set note "no flat path" }
+    set notes {}
+    foreach {flat_figure alone_figure} [list $setup $alone_setup $hold $alone_hold] {
+      if {abs($flat_figure) > 1e20 && abs($alone_figure) < 1e20} { lappend notes "no flat path"; break }
+    }
     if {$setup < 0 || $hold < 0} {
-      set note "negative"
+      lappend notes "negative"
       fail "$instance/$group: flat setup [ps $setup] ps, hold [ps $hold] ps"
     }
-    lappend rows [list $instance $group $bits [ps $setup] [ps $alone_setup] [ps $hold] [ps $alone_hold] $note]
+
+    # flat against alone
+    # A group with a path on one side only is not judged: with none flat it
+    # is noted as such, with none alone there is no budget to compare with.
+    set flat_slack [expr {$rule_check eq "setup" ? $setup : $hold}]
+    set alone_slack [expr {$rule_check eq "setup" ? $alone_setup : $alone_hold}]
+    if {abs($flat_slack) < 1e20 && abs($alone_slack) < 1e20} {
+      set loss [expr {$alone_slack - $flat_slack}]
+      if {$loss > $rule_limit} {
+        lappend notes "$rule_check [ps $loss] worse flat"
+        fail "$instance/$group: $rule_check [ps $loss] ps worse flat than alone\
+          ([ps $flat_slack] ps flat, [ps $alone_slack] ps alone; limit $rule_limit ps)"
+      }
+    }
+    lappend rows [list $instance $group $bits [ps $setup] [ps $alone_setup] [ps $hold] [ps $alone_hold] [join $notes "; "]]
   }
 }
 
@@ -113,7 +134,8 @@ puts $stream [string repeat = [string length $title]]
 puts $stream ""
 puts $stream "Worst slack in ps of each port group of every partition instance, timed flat through the top with"
 puts $stream "extracted parasitics, against the partition alone with its budget constraints in mode func."
-puts $stream "A group without a constrained path shows none."
+puts $stream "A group without a constrained path shows none. A note marks each group whose $rule_check slack is"
+puts $stream "more than $rule_limit ps worse flat than alone, which breaks the rule at $corner."
 puts $stream ""
 puts $stream [rule $widths]
 puts $stream [cells $widths $header]

@@ -32,8 +32,11 @@ NODE_CAPACITANCE = 0.3
 NODE_CAPACITANCE_PER_LOAD = 0.15
 PIN_CAPACITANCE = 0.1
 
+# late_window takes about 280 ps of setup at SS from one instance's
+# win_data, leaving it some 100 ps worse than alone yet positive flat
 VARIANTS = {
     "slow": ("flat_top_slow.spef", {("window_1", None): 3000000.0}, ()),
+    "late_window": ("flat_top_late_window.spef", {("window_1", "u_preeq_1:win_data[1]"): 300000.0}, ()),
     "unannotated": ("flat_top_unannotated.spef", {}, ("link_type",)),
     "clock_late": ("clock_tree_late.spef", {("clk", "u_clkroot:A"): 800000.0}, ()),
     "clock_skew": ("clock_tree_skew.spef", {("clk_spine", "u_preeq_1:clk"): 60000.0}, ()),
@@ -161,8 +164,10 @@ def top(partitions):
     module.wire("link_held", 3, 0)
     module.wire("link_delayed", 3, 0)
     for name in ["reset_0", "reset_sync", "link_0", "link_1", "link_valid", "link_type", "mapped_0",
-                 "window_0", "window_1", "tap_command", "tap_write"]:
+                 "window_0", "window_1", "tap_command", "tap_write", "valid_held", "tap_delayed", "tap_held"]:
         module.wire(name)
+    module.wire("address_held", 1, 0)
+    module.wire("scan_return", partitions - 1, 0)
     for name in ["eq_data", "eq_clip"]:
         for copy in range(partitions):
             module.wire(f"{name}_{copy}", 1, 0)
@@ -192,15 +197,26 @@ def top(partitions):
     module.cell("DFFHQNx1_ASAP7_75t_R", "u_window_0", CLK="clk_return", D="mapped_0", QN="window_0")
     module.cell("DFFHQNx1_ASAP7_75t_R", "u_window_1", CLK="clk_return", D="link_1", QN="window_1")
     module.cell("DFFHQNx1_ASAP7_75t_R", "u_tap", CLK="clk_return", D="link_type", QN="tap_command")
-    module.cell("INVx1_ASAP7_75t_R", "u_tap_write", A="tap_command", Y="tap_write")
+    module.group()
+
+    # hold buffers on the partition ports, without which their hold paths at
+    # FF are more than 25 ps worse flat than alone
+    module.cell("HB4xp67_ASAP7_75t_R", "u_valid_hold", A="link_valid", Y="valid_held")
+    module.cell("HB4xp67_ASAP7_75t_R", "u_tap_hold_0", A="tap_command", Y="tap_delayed")
+    module.cell("HB4xp67_ASAP7_75t_R", "u_tap_hold_1", A="tap_delayed", Y="tap_held")
+    module.cell("INVx1_ASAP7_75t_R", "u_tap_write", A="tap_held", Y="tap_write")
+    for bit in range(2):
+        module.cell("HB4xp67_ASAP7_75t_R", f"u_address_hold_{bit}", A=f"window_{bit}", Y=f"address_held[{bit}]")
+    for copy in range(partitions):
+        module.cell("HB4xp67_ASAP7_75t_R", f"u_scan_hold_{copy}", A=f"scan_return[{copy}]", Y=f"scan_out[{copy}]")
     module.group()
 
     window = ["window_1", "window_0"]
     for copy in range(partitions):
-        module.cell("txs_preeq", f"u_preeq_{copy}", clk="clk_spine", rst_n="reset_sync", win_valid="link_valid",
-                    win_data=window, tap_read="tap_command", tap_write="tap_write", tap_addr=window,
+        module.cell("txs_preeq", f"u_preeq_{copy}", clk="clk_spine", rst_n="reset_sync", win_valid="valid_held",
+                    win_data=window, tap_read="tap_held", tap_write="tap_write", tap_addr=bits("address_held", 1, 0),
                     eq_data=bits(f"eq_data_{copy}", 1, 0), eq_clip=bits(f"eq_clip_{copy}", 1, 0),
-                    scan_en="scan_en", scan_in=f"scan_in[{copy}]", scan_out=f"scan_out[{copy}]")
+                    scan_en="scan_en", scan_in=f"scan_in[{copy}]", scan_out=f"scan_return[{copy}]")
     module.group()
 
     returned = ["eq_data_0[0]", "eq_data_1[0]", "eq_data_0[1]", "eq_data_1[1]"]
