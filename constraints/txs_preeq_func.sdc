@@ -55,3 +55,15 @@ foreach {group figures} $preeq_budget_second {
     set_output_delay {*}$outside -min [dict get $figures min] $outputs
   }
 }
+
+# scan inputs in mode func
+# With scan_en at 0 the chains carry no data, and mode shift times them at
+# its 10 ns period. The second budget's 795 ps leaves a scan input 1.3 ps of
+# hold and too little setup for the hold buffers that its first flop needs:
+# in run preeq_route_6 hold missed by 1.9 ps at FF, and with those buffers
+# (run preeq_route_7) setup missed by 15.1 ps at SS. Mode func gives the
+# scan inputs 755 ps. Flat at SS in run shaper_route_10 the top met its share
+# of these paths with 65.7 ps to spare at the worst instance.
+set scan_input_func_max 755.0
+set_input_delay {*}$outside -max $scan_input_func_max [get_ports -filter "direction == input" scan_in*]
+

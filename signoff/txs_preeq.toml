@@ -86,9 +86,11 @@ input_ns = [0.0564, 0.6208]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# scan_in has a setup figure of its own in mode func (755 ps, see the
+# partition's func SDC); shift keeps the second budget's 795 ps
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0013, 0.795]
+input_ns = [0.0013, 0.755]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
