@@ -28,11 +28,12 @@ set detour_slew 300.0
 # BUFx12f net of u_decode (385 um of wire for 84 um between its pins), and
 # sign-off read -211.8 ps of setup on 798 paths from u_fifo/head_seen
 # through it; the slew test alone would have kept it. A net is buffered
-# only with 100 ps of setup slack at its driver for each buffer, or where
-# its far loads reach 450 ps of slew: there the slew costs the loads more
-# than the buffers do (in the same run u_decode/_08015_, a BUFx3 at the end
-# of a 330 um detour, took 379 ps with 0.80 ns at its input, and the path
-# through it missed by 36.1 ps).
+# only with 100 ps of setup slack at its driver for each buffer, or, with
+# setup met at its driver, where its far loads reach 450 ps of slew. In
+# shaper_route_11 that slew rule held for every slack, and slew misses fell
+# from 404 pins to 168, but three BUFx8 in series on u_link to u_decode
+# nets (255 ps) left setup at -97.9 ps, where the unbuffered detour of
+# shaper_route_10 gave -36.1 ps.
 set detour_slack 100.0
 set detour_slew_always 450.0
 # BUFx8 in place of BUFx4, which took about 90 ps with 120 um of wire
@@ -260,7 +261,7 @@ foreach net [$block getNets] {
   }
   set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set slack [get_property $driver_pin slack_max]
-  if {$slack < $detour_slack * [llength $places] && $slew < $detour_slew_always} {
+  if {$slack < $detour_slack * [llength $places] && ($slew < $detour_slew_always || $slack < 0)} {
     puts [format "detour buffers: %s left, %.1f ps of setup slack for %d buffers" [$net getName] $slack [llength $places]]
     continue
   }
