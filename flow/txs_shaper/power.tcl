@@ -28,28 +28,22 @@ set offset [expr {$west - $pair / 2 - [ord::dbu_to_microns [$core xMin]]}]
 puts [format "power: M7 pairs every %.3f um from %.3f um" $pitch [expr {$west - $pair / 2}]]
 
 # M8 and M9 mesh
-# each net has an M9 strap every third of the 50 um bump pitch, and the
-# lattice is mirrored about the die's centre with VDD and VSS swapped, so the
-# bumps of both rails stand on straps of their own net over crossings of that
-# net, out to both strips. M8 has a strap of each net every quarter of the
-# bump pitch: in run shaper_route_10 the top's worst drop (VDD 2.2098%, at
-# u_preeq_7's supply pins) sat midway between two bump columns, and the
-# largest currents round it were on M8 (4.3 mA in one strap, against 1.6 mA
-# on M9 and 0.9 mA on M7), which carries each partition's 42 mA sideways to
-# the bump columns. M8 carries no signal (the top routes up to M7). the
-# straps stay under the 1.805 um width from which the kit asks for two cuts
+# each net has a strap every third of the 50 um bump pitch, and the lattice is
+# mirrored about the die's centre with VDD and VSS swapped, so the bumps of
+# both rails stand on straps of their own net over crossings of that net, out
+# to both strips. the straps stay under the 1.805 um width from which the kit
+# asks for two cuts. M8 at a quarter of the bump pitch, off that lattice,
+# raised the top's VDD drop from 2.2098% to 2.3568% (run shaper_route_11).
 set mesh_width 1.8
 set mesh_pitch [expr {50.0 / 3}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set m8_pitch [expr {50.0 / 4}]
-set m8_spacing [expr {$m8_pitch / 2 - $mesh_width}]
 set die [$block getDieArea]
 set die_middle_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set die_middle_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
-proc first_strap { middle shift low pitch } {
-  global mesh_width
+proc first_strap { middle shift low } {
+  global mesh_pitch mesh_width
   set first [expr {$middle + $shift}]
-  set first [expr {$first - $pitch * floor(($first - $low - $mesh_width / 2) / $pitch)}]
+  set first [expr {$first - $mesh_pitch * floor(($first - $low - $mesh_width / 2) / $mesh_pitch)}]
   return [expr {$first - $low}]
 }
 
@@ -58,12 +52,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap -spacing $strap -pitch $pitch -offset $offset -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $m8_pitch \
-  -offset [first_strap $die_middle_y [expr {-$m8_pitch / 4}] [ord::dbu_to_microns [$core yMin]] $m8_pitch] \
-  -starts_with GROUND
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [first_strap $die_middle_y [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core yMin]]] -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [first_strap $die_middle_x [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core xMin]] $mesh_pitch] \
-  -starts_with POWER
+  -offset [first_strap $die_middle_x [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core xMin]]] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 
