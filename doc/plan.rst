@@ -355,6 +355,9 @@ win_valid   in        650.0    505.9 u_preeq_4      326.2    172.1        50.0 7
 
 Figures in ps from the mean register clock arrival; flat and alone are the
 setup slack (SS) or hold slack (FF) of the instance that set the figure, on
-the first budget. The routed partition's clock latency, pin to register mean
+the first budget. In mode func the scan inputs have a setup figure of their
+own, 755 ps. With ``scan_en`` at 0 the chains carry no data, and mode shift
+times them at 10 ns, while 795 ps left no room for the hold buffers of a
+chain's first flop (run preeq_route_7). The routed partition's clock latency, pin to register mean
 at SS, is 172.0 ps (planned 180); the top's tree balances to the latency
 that each view records.

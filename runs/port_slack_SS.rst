@@ -1,102 +1,104 @@
 .. Copied from build/checks/port_slack/port_slack_SS.rst, written by make port-slack
-.. (scripts/timing) on the sign-off runs of shaper_route_10 and preeq_route_4, second budget.
+.. (scripts/timing) on the sign-off runs of shaper_route_11 and preeq_route_6, second budget
+.. with the func scan input figure of 755 ps.
 
 Partition port slack at SS
 ==========================
 
 Worst slack in ps of each port group of every partition instance, timed flat through the top with
 extracted parasitics, against the partition alone with its budget constraints in mode func.
-A group without a constrained path shows none.
+A group without a constrained path shows none. A note marks each group whose setup slack is
+more than 25 ps worse flat than alone, which breaks the rule at SS.
 
-=========  =========  ====  ==========  ===========  =========  ==========  ====
+=========  =========  ====  ==========  ===========  =========  ==========  ======================
 instance   port       bits  setup flat  setup alone  hold flat  hold alone  note
-=========  =========  ====  ==========  ===========  =========  ==========  ====
-u_preeq_0  eq_clip    5     528.2       427.5        189.9      127.7
-u_preeq_0  eq_data    128   566.3       570.8        141.7      100.6
-u_preeq_0  rst_n      1     200.4       236.6        550.5      51.2
+=========  =========  ====  ==========  ===========  =========  ==========  ======================
+u_preeq_0  eq_clip    5     519.0       429.4        216.3      127.4
+u_preeq_0  eq_data    128   572.1       573.1        173.9      100.8
+u_preeq_0  rst_n      1     128.9       235.4        600.8      52.4        setup 106.4 worse flat
 u_preeq_0  scan_en    1     none        none         none       none
-u_preeq_0  scan_in    6     65.7        14.7         158.8      12.4
-u_preeq_0  scan_out   6     29.0        -8.3         243.4      155.7
-u_preeq_0  tap_addr   6     214.7       46.4         342.9      94.0
-u_preeq_0  tap_read   1     338.8       320.2        455.5      162.7
-u_preeq_0  tap_write  1     397.3       295.2        426.9      180.8
-u_preeq_0  win_data   120   605.8       475.2        64.5       45.0
-u_preeq_0  win_valid  1     366.9       316.1        428.4      97.8
-u_preeq_1  eq_clip    5     586.5       427.5        181.3      127.7
-u_preeq_1  eq_data    128   610.2       570.8        129.0      100.6
-u_preeq_1  rst_n      1     391.0       236.6        383.2      51.2
+u_preeq_0  scan_in    6     122.5       69.1         97.7       3.7
+u_preeq_0  scan_out   6     65.2        37.6         252.0      114.6
+u_preeq_0  tap_addr   6     235.9       45.7         337.4      92.0
+u_preeq_0  tap_read   1     295.7       320.8        493.6      162.1       setup 25.1 worse flat
+u_preeq_0  tap_write  1     409.3       293.7        417.0      182.2
+u_preeq_0  win_data   120   600.6       476.0        70.8       43.2
+u_preeq_0  win_valid  1     416.2       314.7        382.0      98.9
+u_preeq_1  eq_clip    5     590.8       429.4        157.0      127.4
+u_preeq_1  eq_data    128   617.3       573.1        121.3      100.8
+u_preeq_1  rst_n      1     297.5       235.4        455.7      52.4
 u_preeq_1  scan_en    1     none        none         none       none
-u_preeq_1  scan_in    6     210.0       14.7         70.7       12.4
-u_preeq_1  scan_out   6     91.1        -8.3         211.8      155.7
-u_preeq_1  tap_addr   6     267.7       46.4         252.0      94.0
-u_preeq_1  tap_read   1     547.3       320.2        267.8      162.7
-u_preeq_1  tap_write  1     541.2       295.2        297.2      180.8
-u_preeq_1  win_data   120   658.3       475.2        107.2      45.0
-u_preeq_1  win_valid  1     452.1       316.1        351.2      97.8
-u_preeq_2  eq_clip    5     605.5       427.5        147.8      127.7
-u_preeq_2  eq_data    128   612.1       570.8        118.5      100.6
-u_preeq_2  rst_n      1     440.1       236.6        339.6      51.2
+u_preeq_1  scan_in    6     194.6       69.1         74.1       3.7
+u_preeq_1  scan_out   6     154.8       37.6         190.9      114.6
+u_preeq_1  tap_addr   6     329.0       45.7         196.8      92.0
+u_preeq_1  tap_read   1     455.3       320.8        350.2      162.1
+u_preeq_1  tap_write  1     491.4       293.7        344.1      182.2
+u_preeq_1  win_data   120   649.3       476.0        118.3      43.2
+u_preeq_1  win_valid  1     477.3       314.7        327.3      98.9
+u_preeq_2  eq_clip    5     589.0       429.4        165.2      127.4
+u_preeq_2  eq_data    128   601.7       573.1        124.8      100.8
+u_preeq_2  rst_n      1     355.5       235.4        401.5      52.4
 u_preeq_2  scan_en    1     none        none         none       none
-u_preeq_2  scan_in    6     168.9       14.7         80.7       12.4
-u_preeq_2  scan_out   6     106.2       -8.3         197.1      155.7
-u_preeq_2  tap_addr   6     241.6       46.4         280.0      94.0
-u_preeq_2  tap_read   1     494.3       320.2        317.3      162.7
-u_preeq_2  tap_write  1     468.1       295.2        364.7      180.8
-u_preeq_2  win_data   120   563.3       475.2        116.8      45.0
-u_preeq_2  win_valid  1     507.3       316.1        299.7      97.8
-u_preeq_3  eq_clip    5     532.9       427.5        129.6      127.7
-u_preeq_3  eq_data    128   603.7       570.8        125.0      100.6
-u_preeq_3  rst_n      1     133.2       236.6        606.4      51.2
+u_preeq_2  scan_in    6     191.5       69.1         67.6       3.7
+u_preeq_2  scan_out   6     115.3       37.6         192.5      114.6
+u_preeq_2  tap_addr   6     314.0       45.7         244.5      92.0
+u_preeq_2  tap_read   1     409.0       320.8        394.9      162.1
+u_preeq_2  tap_write  1     435.9       293.7        394.8      182.2
+u_preeq_2  win_data   120   648.2       476.0        110.4      43.2
+u_preeq_2  win_valid  1     537.1       314.7        270.6      98.9
+u_preeq_3  eq_clip    5     544.1       429.4        100.3      127.4
+u_preeq_3  eq_data    128   636.6       573.1        76.9       100.8
+u_preeq_3  rst_n      1     81.2        235.4        643.2      52.4        setup 154.1 worse flat
 u_preeq_3  scan_en    1     none        none         none       none
-u_preeq_3  scan_in    6     100.4       14.7         140.0      12.4
-u_preeq_3  scan_out   6     36.3        -8.3         269.2      155.7
-u_preeq_3  tap_addr   6     171.9       46.4         375.8      94.0
-u_preeq_3  tap_read   1     403.4       320.2        399.2      162.7
-u_preeq_3  tap_write  1     365.9       295.2        454.8      180.8
-u_preeq_3  win_data   120   562.3       475.2        85.9       45.0
-u_preeq_3  win_valid  1     332.9       316.1        458.9      97.8
-u_preeq_4  eq_clip    5     481.3       427.5        214.3      127.7
-u_preeq_4  eq_data    128   562.7       570.8        149.6      100.6
-u_preeq_4  rst_n      1     486.9       236.6        292.5      51.2
+u_preeq_3  scan_in    6     78.5        69.1         123.3      3.7
+u_preeq_3  scan_out   6     79.7        37.6         251.5      114.6
+u_preeq_3  tap_addr   6     143.8       45.7         335.5      92.0
+u_preeq_3  tap_read   1     278.7       320.8        513.6      162.1       setup 42.1 worse flat
+u_preeq_3  tap_write  1     335.2       293.7        485.6      182.2
+u_preeq_3  win_data   120   591.7       476.0        112.6      43.2
+u_preeq_3  win_valid  1     426.0       314.7        375.2      98.9
+u_preeq_4  eq_clip    5     458.9       429.4        220.9      127.4
+u_preeq_4  eq_data    128   572.0       573.1        146.3      100.8
+u_preeq_4  rst_n      1     489.6       235.4        288.1      52.4
 u_preeq_4  scan_en    1     none        none         none       none
-u_preeq_4  scan_in    6     126.8       14.7         139.0      12.4
-u_preeq_4  scan_out   6     84.0        -8.3         237.8      155.7
-u_preeq_4  tap_addr   6     313.9       46.4         229.2      94.0
-u_preeq_4  tap_read   1     362.4       320.2        437.2      162.7
-u_preeq_4  tap_write  1     342.3       295.2        475.7      180.8
-u_preeq_4  win_data   120   538.1       475.2        75.0       45.0
-u_preeq_4  win_valid  1     373.4       316.1        419.9      97.8
-u_preeq_5  eq_clip    5     641.8       427.5        149.3      127.7
-u_preeq_5  eq_data    128   592.3       570.8        138.7      100.6
-u_preeq_5  rst_n      1     660.4       236.6        131.7      51.2
+u_preeq_4  scan_in    6     138.4       69.1         111.4      3.7
+u_preeq_4  scan_out   6     87.2        37.6         214.1      114.6
+u_preeq_4  tap_addr   6     337.6       45.7         291.1      92.0
+u_preeq_4  tap_read   1     401.9       320.8        396.9      162.1
+u_preeq_4  tap_write  1     349.0       293.7        470.5      182.2
+u_preeq_4  win_data   120   529.9       476.0        80.5       43.2
+u_preeq_4  win_valid  1     352.9       314.7        439.9      98.9
+u_preeq_5  eq_clip    5     673.4       429.4        118.6      127.4
+u_preeq_5  eq_data    128   610.1       573.1        115.9      100.8
+u_preeq_5  rst_n      1     603.9       235.4        186.0      52.4
 u_preeq_5  scan_en    1     none        none         none       none
-u_preeq_5  scan_in    6     244.1       14.7         43.8       12.4
-u_preeq_5  scan_out   6     85.4        -8.3         220.6      155.7
-u_preeq_5  tap_addr   6     226.2       46.4         190.0      94.0
-u_preeq_5  tap_read   1     569.5       320.2        246.3      162.7
-u_preeq_5  tap_write  1     548.0       295.2        289.2      180.8
-u_preeq_5  win_data   120   665.0       475.2        91.7       45.0
-u_preeq_5  win_valid  1     475.0       316.1        326.1      97.8
-u_preeq_6  eq_clip    5     677.3       427.5        111.6      127.7
-u_preeq_6  eq_data    128   604.3       570.8        122.5      100.6
-u_preeq_6  rst_n      1     592.3       236.6        196.9      51.2
+u_preeq_5  scan_in    6     191.7       69.1         85.0       3.7
+u_preeq_5  scan_out   6     124.7       37.6         172.1      114.6
+u_preeq_5  tap_addr   6     202.0       45.7         218.2      92.0
+u_preeq_5  tap_read   1     508.4       320.8        302.0      162.1
+u_preeq_5  tap_write  1     473.8       293.7        359.6      182.2
+u_preeq_5  win_data   120   643.5       476.0        107.0      43.2
+u_preeq_5  win_valid  1     513.3       314.7        292.7      98.9
+u_preeq_6  eq_clip    5     680.6       429.4        120.2      127.4
+u_preeq_6  eq_data    128   607.3       573.1        133.4      100.8
+u_preeq_6  rst_n      1     523.6       235.4        244.8      52.4
 u_preeq_6  scan_en    1     none        none         none       none
-u_preeq_6  scan_in    6     196.0       14.7         68.3       12.4
-u_preeq_6  scan_out   6     98.1        -8.3         203.0      155.7
-u_preeq_6  tap_addr   6     207.2       46.4         262.9      94.0
-u_preeq_6  tap_read   1     497.0       320.2        315.2      162.7
-u_preeq_6  tap_write  1     469.8       295.2        362.4      180.8
-u_preeq_6  win_data   120   645.2       475.2        113.2      45.0
-u_preeq_6  win_valid  1     515.5       316.1        289.8      97.8
-u_preeq_7  eq_clip    5     520.7       427.5        224.1      127.7
-u_preeq_7  eq_data    128   594.8       570.8        128.4      100.6
-u_preeq_7  rst_n      1     521.5       236.6        255.7      51.2
+u_preeq_6  scan_in    6     201.2       69.1         69.3       3.7
+u_preeq_6  scan_out   6     120.8       37.6         171.9      114.6
+u_preeq_6  tap_addr   6     202.4       45.7         260.1      92.0
+u_preeq_6  tap_read   1     429.3       320.8        376.4      162.1
+u_preeq_6  tap_write  1     404.9       293.7        422.3      182.2
+u_preeq_6  win_data   120   643.1       476.0        107.4      43.2
+u_preeq_6  win_valid  1     553.5       314.7        254.2      98.9
+u_preeq_7  eq_clip    5     539.6       429.4        216.6      127.4
+u_preeq_7  eq_data    128   619.0       573.1        100.8      100.8
+u_preeq_7  rst_n      1     437.0       235.4        321.0      52.4
 u_preeq_7  scan_en    1     none        none         none       none
-u_preeq_7  scan_in    6     120.9       14.7         136.6      12.4
-u_preeq_7  scan_out   6     37.0        -8.3         270.8      155.7
-u_preeq_7  tap_addr   6     118.4       46.4         312.3      94.0
-u_preeq_7  tap_read   1     414.6       320.2        389.2      162.7
-u_preeq_7  tap_write  1     367.5       295.2        453.0      180.8
-u_preeq_7  win_data   120   556.6       475.2        98.0       45.0
-u_preeq_7  win_valid  1     467.6       316.1        334.1      97.8
-=========  =========  ====  ==========  ===========  =========  ==========  ====
+u_preeq_7  scan_in    6     109.6       69.1         126.2      3.7
+u_preeq_7  scan_out   6     70.8        37.6         219.5      114.6
+u_preeq_7  tap_addr   6     138.4       45.7         411.6      92.0
+u_preeq_7  tap_read   1     304.4       320.8        488.0      162.1
+u_preeq_7  tap_write  1     244.1       293.7        566.9      182.2       setup 49.6 worse flat
+u_preeq_7  win_data   120   597.5       476.0        123.6      43.2
+u_preeq_7  win_valid  1     522.4       314.7        284.4      98.9
+=========  =========  ====  ==========  ===========  =========  ==========  ======================

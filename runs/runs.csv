@@ -24,3 +24,6 @@ preeq_route_4,txs_preeq,D=2 25896 cells,GDS and sign-off on the second budget (F
 preeq_route_5,txs_preeq,D=2 25896 cells,trial to GDS and sign-off (setup margin 15 ps; one macro a leaf; FAIL: one scan input hold at FF),,3768,63.0,28.2,,,-1.5,,0 router markers; DRC and LVS pass,shaper_closure.rst
 shaper_route_10,txs_shaper,21183 cells and 8 routed partition views of preeq_route_4,GDS and sign-off run (repair round with buffers on every detoured net),,4538,64.1,-211.8,-127100.0,-0.3,-5.6,227 (CUGR M2-M7),6 router markers; 208 judged DRC markers (M4.W.3); 1 LVS short,shaper_closure.rst
 shaper_route_10_repair,txs_shaper,routed database of shaper_route_10,repair round again (detour buffers by slew and slack; markers routed afresh) and sign-off run,29467,4491,63.4,-36.1,-199.8,-0.3,-4.5,227 (CUGR M2-M7),14 router markers; 168 judged DRC markers (M4.W.3); 2 LVS shorts,shaper_closure.rst
+preeq_route_6,txs_preeq,D=2 25896 cells,GDS and sign-off (scan inputs ask 20 ps more hold in the flow; FAIL: one scan input hold at FF),,3768,63.0,28.3,,,-1.9,,0 router markers; DRC and LVS pass,shaper_closure.rst
+preeq_route_7,txs_preeq,D=2 25896 cells,GDS and sign-off from preeq_route_6's placement (4 threads; scan inputs 40 ps less setup figure in the flow; func scan input figure 755 ps at sign-off: PASS),,3768,63.0,24.9,,,6.9,,0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_route_11,txs_shaper,21183 cells and 8 routed partition views of preeq_route_6,GDS and sign-off run (M8 every quarter bump pitch; repair round margins 30 and 20 ps; BUFx8 detour buffers also by slew),31388,4686,,-97.9,-1085.1,22.7,5.2,282 (CUGR M2-M7),8 router markers (M6 shorts); 208 judged DRC markers (M4.W.3); 2 LVS shorts,shaper_closure.rst
