@@ -57,9 +57,10 @@ the plan, in which nothing was run.
        from the output registers to the spine's window launch registers,
        and 58.4 ps of port register skew. Run ``shaper_route_10`` gives
        each half of the east strip a tree of its own: sign-off's port
-       register skew and clock pin slew pass at every corner. Open for
-       the skew across both levels (see runs/shaper_closure.rst, "Fourth
-       round")
+       register skew and clock pin slew pass at every corner. Run
+       ``shaper_route_11``: 491.6 ps and 147.2 ps, late at a tap macro of
+       ``u_preeq_0`` against a ``u_window`` register. Open for the skew
+       across both levels (see runs/shaper_closure.rst, "Fifth round")
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -81,7 +82,9 @@ the plan, in which nothing was run.
        ``preeq_route_3``), 2.679% added (``make ir-sum``). Run
        ``shaper_route_9``, on the same grid: 2.2008% on VDD at
        ``u_preeq_7``, over the top's limit by 0.0008 point, 2.680% added.
-       Reopened
+       Run ``shaper_route_10``: 2.2098%. Run ``shaper_route_11``, with M8
+       straps at a quarter of the bump pitch: 2.3568%, so the third is
+       kept. Reopened
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -149,8 +152,10 @@ the plan, in which nothing was run.
        its flat figures set the second budget (constraints/
        txs_budget_second.tcl, doc/plan.rst), adopted in run
        ``preeq_route_4``, whose views record 169.6 ps at SS and 99.0 ps
-       at FF; the top of ``shaper_route_10`` is balanced to them. Open
-       until the partition passes on the second budget
+       at FF; the top of ``shaper_route_10`` is balanced to them. Run
+       ``preeq_route_7`` passes sign-off alone on the second budget, with
+       a func setup figure of its own on the scan inputs (169.8 ps at SS,
+       99.1 ps at FF). Open for the 25 ps rule at the top
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -179,7 +184,10 @@ the plan, in which nothing was run.
        with two cut columns in the grid's M2-to-M7 stacks, run
        ``shaper_route_8`` ends it with 367 (M4 in the row channel); run
        ``shaper_route_9`` with 246, and routes clean after six passes
-       and again after the repair round. Open until the overflow is 0
+       and again after the repair round. Runs ``shaper_route_10`` to
+       ``_12`` end global routing with 227, 282 and 321, the last with M7
+       closed over the partitions' side margins, and its router with no
+       violation. Open until the overflow is 0
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core

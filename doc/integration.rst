@@ -150,12 +150,12 @@ insertion, both levels               450 ps, 473 ps with the 5% late derate
 skew, both levels                    55 ps, about 75 ps with 5% derates
 ==================================== ==========================================
 
-The routed partition measures 169.6 ps at SS, 124.4 ps at TT and 99.0 ps at
+The routed partition measures 169.8 ps at SS, 124.5 ps at TT and 99.1 ps at
 FF from its clock pin to its mean register on the second budget (run
-``preeq_route_4``). In run ``shaper_route_10`` the latest register or macro
-clock pin of both levels is reached 526.2 ps after the ``clk`` port at SS
+``preeq_route_7``). In run ``shaper_route_12`` the latest register or macro
+clock pin of both levels is reached 515.1 ps after the ``clk`` port at SS
 with derates (``make clock-tree``), and the skew across both levels is
-165.5 ps against the plan's 100 ps. The top's Liberty views, once built by
+151.7 ps against the plan's 100 ps. The top's Liberty views, once built by
 ``make shaper-views``, carry the routed latency in their port arcs.
 
 Port budgets

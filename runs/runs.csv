@@ -27,3 +27,4 @@ shaper_route_10_repair,txs_shaper,routed database of shaper_route_10,repair roun
 preeq_route_6,txs_preeq,D=2 25896 cells,GDS and sign-off (scan inputs ask 20 ps more hold in the flow; FAIL: one scan input hold at FF),,3768,63.0,28.3,,,-1.9,,0 router markers; DRC and LVS pass,shaper_closure.rst
 preeq_route_7,txs_preeq,D=2 25896 cells,GDS and sign-off from preeq_route_6's placement (4 threads; scan inputs 40 ps less setup figure in the flow; func scan input figure 755 ps at sign-off: PASS),,3768,63.0,24.9,,,6.9,,0 router markers; DRC and LVS pass,shaper_closure.rst
 shaper_route_11,txs_shaper,21183 cells and 8 routed partition views of preeq_route_6,GDS and sign-off run (M8 every quarter bump pitch; repair round margins 30 and 20 ps; BUFx8 detour buffers also by slew),31388,4686,,-97.9,-1085.1,22.7,5.2,282 (CUGR M2-M7),8 router markers (M6 shorts); 208 judged DRC markers (M4.W.3); 2 LVS shorts,shaper_closure.rst
+shaper_route_12,txs_shaper,21183 cells and 8 routed partition views of preeq_route_7,GDS and sign-off run (M7 closed over partition side margins; M8 as in shaper_route_10; detour buffers by slew only at drivers meeting setup),30674,4622,,-37.2,-110.2,14.3,-0.8,321 (CUGR M2-M7),0 router markers; 208 judged DRC markers (M4.W.3); LVS clean,shaper_closure.rst

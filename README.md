@@ -12,21 +12,18 @@ partition, `txs_preeq`, each with its own tap store in four
 <img src="doc/images/txs_preeq_routed.png" width="160" alt="routed partition">
 <img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
-The design is **not signed off**. The partition passed sign-off on the
-first budget (run `preeq_route_3`). Closed again on the second budget in
-run `preeq_route_4` (commit 53534d1), it misses output setup on `scan_out`
-by 8.8 ps in mode func and clock pin slew at TT by 7.3 ps on one leaf, so
-its sign-off run gives SIGNOFF OPEN with 26 checks passed and those two
-checks and the record on their pending rows. A trial with the fixes of
-both causes (`preeq_route_5`) leaves one hold miss of 1.5 ps at a scan
-input. The top was rebuilt from synthesis on `preeq_route_4`'s views in
-run `shaper_route_10` (commit a7e0a82's flow, with the repair round of
-commit 57095b4, record runs/shaper_closure.rst, "Fourth round"); its
-sign-off run with this commit's pending rows gives SIGNOFF OPEN with 23
-checks passed and routing, ir, drc, lvs, slack, electrical and levels
-open. Every check that either
-level misses has a row in signoff/pending with its figure. Figures of the
-top below come from that run unless a row names an earlier one.
+The design is **not signed off**. The partition passes sign-off alone on
+the second budget in run `preeq_route_7` (SIGNOFF PASS, 29 checks passed,
+in a work tree of commit 5d55669 with the flow of a1fc38f; built at 4
+threads from the placed database of `preeq_route_6`, with the flow's own
+scan input figure of commit f93c098, which gives the same 755 ps as the
+func SDC of commit 809bd0f). The top was rebuilt from synthesis on that
+partition's views in run `shaper_route_12` (commit a1fc38f's flow, record
+runs/shaper_closure.rst, "Fifth round"); its sign-off run gives SIGNOFF
+OPEN with routing and LVS now clean and slack, electrical, ir and drc open.
+Every check that either level misses has a row in signoff/pending with its
+figure. Figures of the top below come from that run unless a row names an
+earlier one.
 
 ## RTL freeze
 
@@ -47,25 +44,25 @@ each partition by its Liberty view; flat timing reads both netlists.
 | throughput | 32 symbols a cycle | 32.00 | bench `workload` |
 | latency, labels to samples | at most 12, constant | 10 for every word | every bench run |
 | partition output to scale | at most 8 cycles | 4 | `make power-loop` |
-| partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,712 placed and routed | `preeq_route_4` |
-| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 29,467 placed and routed | `shaper_route_10` |
-| partition setup at SS, hold at FF | 0 | first budget: +15.1 ps, +4.3 ps (`preeq_route_3`); second budget: -8.8 ps at `scan_out[4]` in mode func, +3.5 ps (`preeq_route_4`); trial with a 15 ps setup margin: +28.2 ps, -1.5 ps at `scan_in[0]` (`preeq_route_5`) (sign-off, extracted) | as named |
-| partition clock, pin to mean register | 150 to 210 ps | 169.6 ps SS, 124.4 ps TT, 99.0 ps FF (views) | `preeq_route_4` |
-| partition clock pin slew at TT | 60 ps | 67.3 ps on one leaf that took two tap macros (`preeq_route_4`); within 60 ps with one macro a leaf (`preeq_route_5`); 56.9 ps in `preeq_route_3` | as named |
-| partition IR drop | 0.8% | 0.51% | `preeq_route_3` |
+| partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,781 placed and routed | `preeq_route_7` |
+| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,674 placed and routed (macros, taps and fill aside) | `shaper_route_12` |
+| partition setup at SS, hold at FF | 0 | second budget, scan inputs 755 ps in mode func: +24.9 ps, +6.9 ps (sign-off, extracted; SIGNOFF PASS); first budget +15.1 ps, +4.3 ps (`preeq_route_3`) | `preeq_route_7` |
+| partition clock, pin to mean register | 150 to 210 ps | 169.8 ps SS, 124.5 ps TT, 99.1 ps FF (views) | `preeq_route_7` |
+| partition clock pin slew at TT | 60 ps | passes (sign-off clocks check) | `preeq_route_7` |
+| partition IR drop | 0.8% | 0.48% VDD, 0.51% VSS | `preeq_route_7` |
 | partition utilization at start | 54% | 54.07% | `preeq_route_3` |
-| SLVT share | at most 28% | 6.29% whole design; 6.65% partition, 3.08% top | `shaper_route_10`, `make slvt-share` |
+| SLVT share | at most 28% | 7.78% whole design; 8.27% partition, 3.59% top | `shaper_route_12`, `make slvt-share` |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | `make channel-widths` |
-| partition DRC, router | 0 | 0 and 0 | `preeq_route_3` |
-| top setup at SS, hold at FF | 0 | -36.1 ps (17 endpoints, `u_link` to `u_decode`), -4.5 ps (3 endpoints, `enc_data` inputs) (sign-off, extracted; partitions by their views; -49.9 and -15.9 ps in `shaper_route_9`), after the repair round on the routed database | `shaper_route_10` |
-| top global-route overflow | 0 | 227 (246 in `shaper_route_9`) | `shaper_route_10` |
-| top routing and deck | 0 | 14 router markers (sign-off: 4 M6 shorts, 2 LVS shorts) on three `u_out` nets at `u_preeq_3`'s east edge; 168 judged DRC markers, all M4.W.3 (0 markers, LVS clean and 124 M4.W.3 in `shaper_route_9`) | `shaper_route_10` |
-| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 19.2 ps; groups from -41.6 to +9.3 ps (SS, placement parasitics), the east strip halves +7.3 and +9.3 ps (+26.6 ps as one group in `shaper_route_9`) | `shaper_route_10` |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | both pass at every corner (58.4 ps and 75.5 ps in `shaper_route_9`) | `shaper_route_10` |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 526.2 ps, 165.5 ps at SS with derates, late at a tap macro of `u_preeq_5` on the leaf that took two macros (134.2 ps in `shaper_route_9`) | `shaper_route_10`, `make clock-tree` |
-| flat timing | 0 | func setup -36.1 ps SS (17 endpoints), hold +16.2 ps SS and +3.4 ps FF; FF setup and mode shift pass (-49.9 and -15.9 ps in `shaper_route_9`) | `shaper_route_10`, `make flat-timing` |
-| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.680%, VSS 2.679% (top 2.201% and 2.167%, over its 2.2% by 0.0008 point on VDD; partition 0.479% and 0.512%) | `shaper_route_9`, `make ir-sum` |
-| partition port slack, func | second budget; no path 25 ps worse flat than alone | every group passes flat (worst +29.0 ps setup SS, +9.3 ps hold FF); four groups break the 25 ps rule, `u_preeq_3` and `u_preeq_0` `rst_n` setup (103.4 and 36.2 ps) and `u_preeq_5` `tap_read` and `tap_write` hold (51.6 and 29.5 ps) (runs/port_slack_SS.rst, _FF.rst; first budget in runs/port_slack_first_*.rst) | `shaper_route_10`, `make port-slack` |
+| partition DRC, router | 0 | 0 and 0 | `preeq_route_7` |
+| top setup at SS, hold at FF | 0 | -37.2 ps (4 endpoints, `u_link` to `u_decode`), -0.8 ps (1 endpoint, `enc_data[251]`) (sign-off, extracted; partitions by their views; -97.9 ps and +5.2 ps in `shaper_route_11`, -36.1 and -4.5 ps in `shaper_route_10`), after the repair round on the routed database | `shaper_route_12` |
+| top global-route overflow | 0 | 321 (282 in `shaper_route_11`, 227 in `shaper_route_10`) | `shaper_route_12` |
+| top routing and deck | 0 | 0 router markers, LVS clean; 208 judged DRC markers, all M4.W.3, on the tap macros' rails inside the partitions (8 M6 shorts and 2 LVS shorts in `shaper_route_11`) | `shaper_route_12` |
+| partition clock pins, top register groups | pins within 10 ps; groups within 15 ps of the partitions' register mean | pins within 18.7 ps; groups from -80.6 ps (the `west` group) to +12.8 ps, the east strip halves -11.6 and -11.5 ps (SS, placement parasitics) | `shaper_route_12` |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | both pass at every corner (sign-off clocks check) | `shaper_route_12` |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 515.1 ps, 151.7 ps at SS with derates, late at a tap macro of `u_preeq_7` against an early `u_return` register (147.2 ps in `shaper_route_11`, 165.5 ps in `shaper_route_10`) | `shaper_route_12`, `make clock-tree` |
+| flat timing | 0 | func setup -37.2 ps SS (4 endpoints), hold +27.1 ps SS and +6.9 ps FF; FF setup and mode shift pass (-97.9 ps setup in `shaper_route_11`, -36.1 ps in `shaper_route_10`) | `shaper_route_12`, `make flat-timing` |
+| static IR drop, both levels added | 3% (0.8% + 2.2%) | VDD 2.704%, VSS 2.703% (top 2.225% and 2.191%, over its 2.2% by 0.025 point on VDD; partition 0.479% and 0.512%) | `shaper_route_12`, `make ir-sum` |
+| partition port slack, func | second budget; no path 25 ps worse flat than alone | every group passes flat, and FF keeps the 25 ps rule; at SS `rst_n` of `u_preeq_3` and `u_preeq_0` (160.1 and 85.1 ps) and `win_valid` of `u_preeq_4` (60.1 ps) break it (runs/port_slack_SS.rst, _FF.rst; first budget in runs/port_slack_first_*.rst) | `shaper_route_12`, `make port-slack` |
 | scan shift | every chain | partition 6 chains of 233 and 234; top 52 chains, 16,013 flops; both on routed databases | `make scan-shift-*` |
 | four-state run | no unknown control output after reset | 582 cycles, none | `make fourstate` |
 
@@ -124,38 +121,52 @@ register skew and clock pin slew pass at every corner; flat hold passes
 at SS and FF; the repair round puts buffers along detoured routes where
 slew fails and setup slack allows.
 
+Done in the fifth (runs `preeq_route_6`, `preeq_route_7`,
+`shaper_route_11` and `shaper_route_12`, runs/shaper_closure.rst, "Fifth
+round"): the partition passes sign-off alone on the second budget, with a
+func setup figure of its own on the scan inputs (755 ps) so that the hold
+buffers of each chain's first flop fit; the top is rebuilt on it; M7 is
+closed over the 3.0 um beside each partition side edge, and the top routes
+clean with LVS clean; hold misses fell from -4.5 ps to -0.8 ps at FF; `make
+port-slack` judges the 25 ps rule, with a bad case that fails for it.
+
 Open, each with its row in signoff/pending:
 
-- the partition on the second budget (`preeq_route_4`): `scan_out`
-  setup -8.8 ps in mode func, and clock pin slew 67.3 ps at TT on a leaf
-  that took two tap macros. The trial `preeq_route_5` fixes both (setup
-  margin 15 ps, one macro a leaf; flow changes in commit 2ced3d7) and
-  misses hold by 1.5 ps at a scan input; the top has not been rebuilt on it;
-- the top's timing: setup -36.1 ps at SS on 17 link-to-decoder endpoints,
-  hold -4.5 ps at FF on `enc_data` inputs;
-- slew over its limit on 404 pins at SS; with buffers on every detoured
-  net the first trial of the repair round had 148 pins but lost 211.8 ps
-  of setup;
-- routing: 14 router markers, 4 M6 shorts and 2 LVS shorts, on three
-  `u_out` nets at `u_preeq_3`'s east edge; routing them afresh twice in
-  the repair round made 6 markers 14, and the step is taken out again
-  (commit 2ced3d7; the flow at that commit is not yet run);
-- DRC: 168 judged M4.W.3 markers, whose nets are not yet read;
-- the top's drop: 2.2098% on VDD against 2.2%;
-- skew across both levels 165.5 ps (limit 100), late at the partition
-  leaf with two macros;
-- the 25 ps rule on four port groups; `make port-slack` writes the table
-  but does not judge the rule, which was read from its CSV for this run;
-- the top's hand-off views (`make shaper-views`), not run;
-- mutants: the draws of `preeq_route_3`, `shaper_route_8` and `shaper_route_9` left
-  `in_rst_n` stuck at 1 (partition and top draws), `in_tap_read` stuck at 1
-  and inverted `scan_en` at a stripe's clock gate as survivors. The
-  partition bench now sends tap writes and data words while the
-  partition's reset acts, which kills a registered tap write kept through
-  reset; the others change no output that the specification defines, and
-  tests/plan.rst gives how each was run. Both levels' mutant checks pass
-  their bars, again in the sign-off runs of `preeq_route_4` and
-  `shaper_route_10`.
+- the top's timing: setup -37.2 ps at SS on 4 link-to-decoder endpoints,
+  whose nets detour round the partition rows; hold -0.8 ps at FF on one
+  `enc_data` input;
+- slew over its limit on 309 pins at SS. Buffering detoured nets by slew
+  alone gave 168 pins and setup -97.9 ps (`shaper_route_11`), so critical
+  drivers are left unbuffered; a register stage on the link-to-decoder
+  paths, or their buffers in the row channel at placement, is the fix at
+  the cause and is not made;
+- DRC: 208 judged M4.W.3 markers on the tap macros' M4 supply rails inside
+  the partitions, where the grid's V4 landing pads stand alone once the
+  macro has no layout; the fix belongs in the partition's grid;
+- the top's drop: 2.2248% on VDD against 2.2% (M8 at a quarter of the
+  bump pitch read 2.3568% and is taken back);
+- the record: the top's cell area is 161 um2 over its recorded figure, from
+  the repair round's buffers;
+- flat timing: func setup -37.2 ps at SS on the same link-to-decoder paths;
+  flat hold passes at SS and FF;
+- skew across both levels 151.7 ps (limit 100), late at a tap macro of
+  `u_preeq_7` against an early `u_return` register;
+- the 25 ps rule at SS on three port groups (`rst_n` of `u_preeq_3` and
+  `u_preeq_0`, `win_valid` of `u_preeq_4`);
+- the top's hand-off views (`make shaper-views`), not run, and the release
+  run;
+- the partition figures of `preeq_route_7` come from a work tree at 4
+  threads; a clean `make` builds the partition again at 8 threads, and
+  that build is not yet signed off;
+- mutants: the draws of `preeq_route_3`, `shaper_route_8`, `shaper_route_9`,
+  `preeq_route_5` and `shaper_route_10` left `in_rst_n` stuck at 1
+  (partition and top draws), `in_tap_read` stuck at 1 and inverted
+  `scan_en` at a stripe's clock gate as survivors. A partition bench run
+  written in a copy of the bench kills three of them, but rests on which
+  taps a data word without a tap read uses after a reset, which the
+  interface does not define; tests/plan.rst, "Open items", gives the
+  sentence it would need. Both levels' mutant checks pass their bars, again
+  in the sign-off runs of `preeq_route_7` and `shaper_route_12`.
 
 ## Use
 
