@@ -19,8 +19,9 @@ threads from the placed database of `preeq_route_6`, with the flow's own
 scan input figure of commit f93c098, which gives the same 755 ps as the
 func SDC of commit 809bd0f). The top was rebuilt from synthesis on that
 partition's views in run `shaper_route_12` (commit a1fc38f's flow, record
-runs/shaper_closure.rst, "Fifth round"); its sign-off run gives SIGNOFF
-OPEN with routing and LVS now clean and slack, electrical, ir and drc open.
+runs/shaper_closure.rst, "Fifth round"); its sign-off run with this
+commit's pending rows gives SIGNOFF OPEN with 25 checks passed, routing,
+LVS and levels passing, and ir, drc, slack, electrical and record open.
 Every check that either level misses has a row in signoff/pending with its
 figure. Figures of the top below come from that run unless a row names an
 earlier one.
@@ -192,7 +193,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
 on the placed partition and on the top's synthesized netlist. It passed on
-a clean clone of commit 2300917 with an empty HOME in 8 min 1 s, beside
+a clean clone of commit f85b5bb with an empty HOME in 6 min 47 s, beside
 a sign-off run of the top at `-j 10`.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
