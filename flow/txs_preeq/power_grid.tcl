@@ -35,6 +35,53 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# V4 landing pads on the tap macros' rails
+# pdngen gives each V4 on a macro rail an M4 pad of the rail's own height,
+# 0.096 um, an even multiple of M4's 24 nm minimum width (M4.W.3, a vertical
+# width). The macro has no layout in the GDS, so the pads stand alone in it
+# and the top's deck flagged them inside u_preeq_4 and u_preeq_7 (run
+# shaper_route_12). Each pad gets an M4 cover 0.120 um tall, an odd multiple.
+set block [ord::get_db_block]
+set m4 [[$block getTech] findLayer M4]
+set grow [expr {round(0.012 * [$block getDefUnits])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram7_64x28" } {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set covers 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set pads {}
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] } {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if { $via eq "NULL" || [[$via getBottomLayer] getName] ne "M4" } {
+        continue
+      }
+      foreach box $macro_boxes {
+        if { [$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] &&
+             [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax] } {
+          lappend pads [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          break
+        }
+      }
+    }
+    foreach pad $pads {
+      lassign $pad x1 y1 x2 y2
+      odb::dbSBox_create $swire $m4 $x1 [expr {$y1 - $grow}] $x2 [expr {$y2 + $grow}] STRIPE
+      incr covers
+    }
+  }
+}
+if { $covers == 0 } {
+  error "power grid: no V4 pad found on a tap macro's rail"
+}
+puts "power grid: $covers V4 pads on tap macro rails covered to 0.120 um"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
