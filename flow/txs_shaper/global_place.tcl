@@ -215,11 +215,41 @@ if { $held_port_cells == 0 } {
   error "place: no partition port registers found to hold"
 }
 
+# the row channel beside the partitions
+# In run shaper_route_12 global placement filled the row channel between the
+# west strip and the spine with the slot fifo, the sequencer and the
+# configuration registers (about 2,200 cells, 1,657 of them over u_preeq_1's
+# column), where the spine had room for them. Their own nets took the
+# channel's horizontal tracks: at x 115 um it carried 313 nets, most of them
+# local to those modules, and global routing sent link-to-decoder wires round
+# through the south band (384 um of route between pins 91 um apart, setup
+# -37.2 ps) and window and return nets the same way (slew over the limit on
+# 309 pins). Soft blockages keep global placement out of the row channel
+# beside the partitions on both sides of the spine, so that the channel
+# carries wires; repair and legalization may still put buffers there.
+set channel_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getType] eq "BLOCK" ? [[$inst getBBox] xMin] : [continue]}
+}]]
+set channel_east [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getType] eq "BLOCK" ? [[$inst getBBox] xMax] : [continue]}
+}]]
+set channel_blockages {}
+foreach {x0 x1} [list $channel_west $spine_west $spine_east $channel_east] {
+  set blockage [odb::dbBlockage_create $block $x0 $row_south $x1 $row_north]
+  $blockage setSoft
+  lappend channel_blockages $blockage
+  puts [format "place: soft blockage over the row channel from (%.3f, %.3f) to (%.3f, %.3f)" \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $row_south] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $row_north]]
+}
+
 # global placement
 # timing-driven mode keeps its trial buffers by default; they are dropped here
 # so that the chains below see the synthesized netlist and repair_design does
 # the buffering
 global_placement -density 0.60 -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
