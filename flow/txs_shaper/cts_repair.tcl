@@ -142,6 +142,17 @@ dict for {group corners} $placed_groups {
   puts [format "cts: %s registers below their tap, global routing against placement %+.1f ps" $group $offset]
 }
 
+# the link registers' lead
+# The west strip's registers are the link registers. They capture the
+# encoder's inputs, whose setup slack at SS was 70 ps or more in run
+# shaper_route_12 (enc_valid 70.8 ps, enc_data 140.3 ps), and launch to the
+# decoder in the spine over routes that cross the row channel, where that run
+# missed setup by 37.2 ps (link_data[243] to map_data[729]) and hold at FF by
+# 0.8 ps on enc_data[251]. Clocked 35 ps further ahead of the partitions'
+# mean, both gain (useful skew) and the inputs keep their slack; the tap gets
+# a delay buffer only once it is more than 14 + 35 ps ahead.
+set group_lead [dict create west_strip 35.0]
+
 set delay_buffers {}
 for {set round 0} {$round < 8} {incr round} {
   set pin_arrivals [partition_pin_arrivals]
@@ -151,7 +162,8 @@ for {set round 0} {$round < 8} {incr round} {
   dict for {group corners} [group_arrivals] {
     set gap [expr {$partition_mean - [mean [dict get $corners slow]] - [dict get $group_offsets $group]}]
     puts [format "cts: round %d, %s registers %.1f ps ahead of the partitions' %.1f" $round $group $gap $partition_mean]
-    if {$gap > 14.0} {
+    set lead [expr {[dict exists $group_lead $group] ? [dict get $group_lead $group] : 0.0}]
+    if {$gap > 14.0 + $lead} {
       set tap [$block findInst clk_tap_$group]
       set name clk_delay_${group}_[llength [lsearch -all $delay_buffers clk_delay_${group}_*]]
       lassign [$tap getLocation] x y
