@@ -28,14 +28,22 @@ set offset [expr {$west - $pair / 2 - [ord::dbu_to_microns [$core xMin]]}]
 puts [format "power: M7 pairs every %.3f um from %.3f um" $pitch [expr {$west - $pair / 2}]]
 
 # M8 and M9 mesh
-# each net has a strap every third of the 50 um bump pitch, and the lattice is
+# The lattice has a strap of each net every third of the 50 um bump pitch,
 # mirrored about the die's centre with VDD and VSS swapped, so the bumps of
 # both rails stand on straps of their own net over crossings of that net, out
-# to both strips. the straps stay under the 1.805 um width from which the kit
-# asks for two cuts. M8 at a quarter of the bump pitch, off that lattice,
-# raised the top's VDD drop from 2.2098% to 2.3568% (run shaper_route_11).
+# to both strips. M8 at a quarter of the bump pitch, off that lattice, raised
+# the top's VDD drop from 2.2098% to 2.3568% (run shaper_route_11). With a
+# strap of each net every third of the bump pitch, the worst drop (2.2248%,
+# shaper_route_12) lay at the outer partitions, whose current enters the
+# mesh 20 to 30 um from the nearest VDD bump column, and the largest currents
+# round it ran on M8 and M9. Each net now has two more straps in each third,
+# so that the mesh holds every strap of that lattice and the 0.98 um gaps
+# between straps are the only change; signal routing does not use M8 or M9.
+# The straps stay under the 1.805 um width from which the kit asks for two
+# cuts.
 set mesh_width 1.8
-set mesh_pitch [expr {50.0 / 3}]
+set lattice_pitch [expr {50.0 / 3}]
+set mesh_pitch [expr {$lattice_pitch / 3}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set die [$block getDieArea]
 set die_middle_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
@@ -53,9 +61,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap -spacing $strap -pitch $pitch -offset $offset -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [first_strap $die_middle_y [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core yMin]]] -starts_with GROUND
+  -offset [first_strap $die_middle_y [expr {-$lattice_pitch / 4}] [ord::dbu_to_microns [$core yMin]]] -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [first_strap $die_middle_x [expr {-$mesh_pitch / 4}] [ord::dbu_to_microns [$core xMin]]] -starts_with POWER
+  -offset [first_strap $die_middle_x [expr {-$lattice_pitch / 4}] [ord::dbu_to_microns [$core xMin]]] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 
