@@ -1,6 +1,10 @@
 #!/bin/bash
 # A failed step does not stop the run, so that the summary lists every
 # result; the exit status is non-zero when any step failed.
+# The partition's sign-off runs beside the top's layout, and the top's views
+# beside the top's sign-off, so that the machine's 15 cores stay busy without
+# more than 16 threads at once. Both sign-off runs record their figures in
+# runs/signoff.csv (--record), as the release run must.
 set -u
 out=build/signoff
 status=$out/status
@@ -10,19 +14,24 @@ rm -f "$status"/*
 step() {
     local name=$1
     shift
-    echo "== $name: $*"
+    echo "== $name: $* ($(date -u +%H:%M))"
     if "$@" >"$status/$name.log" 2>&1; then
         echo pass >"$status/$name.result"
     else
         echo "fail $?" >"$status/$name.result"
     fi
-    echo "== $name: $(cat "$status/$name.result")"
+    echo "== $name: $(cat "$status/$name.result") ($(date -u +%H:%M))"
 }
 
 step preeq_layout make preeq-gds preeq-views
-step signoff_txs_preeq signoff run signoff/txs_preeq.toml -j 4 --out $out/txs_preeq
+step signoff_txs_preeq signoff run signoff/txs_preeq.toml -j 3 --record --out $out/txs_preeq &
+preeq_signoff=$!
 step shaper_layout make shaper-gds
-step signoff_txs_shaper signoff run signoff/txs_shaper.toml -j 4 --out $out/txs_shaper
+wait $preeq_signoff
+step handoff make handoff &
+handoff=$!
+step signoff_txs_shaper signoff run signoff/txs_shaper.toml -j 11 --record --out $out/txs_shaper
+wait $handoff
 for check in slvt-share channel-widths ir-sum flat-timing port-slack clock-tree checks-sim \
              checks-layout-bad checks-timing-bad; do
     step "$check" make "$check"
