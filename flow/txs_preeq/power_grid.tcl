@@ -35,52 +35,61 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# V4 landing pads on the tap macros' rails
+# covers on the tap macros' rails
 # pdngen gives each V4 on a macro rail an M4 pad of the rail's own height,
 # 0.096 um, an even multiple of M4's 24 nm minimum width (M4.W.3, a vertical
 # width). The macro has no layout in the GDS, so the pads stand alone in it
 # and the top's deck flagged them inside u_preeq_4 and u_preeq_7 (run
-# shaper_route_12). Each pad gets an M4 cover 0.120 um tall, an odd multiple.
+# shaper_route_12). Covers 0.120 um tall over the pads alone made the rail
+# bend where the partition's deck draws the macro's LEF pins (M4.AUX.3, run
+# preeq_route_8), so each M4 supply rail of a macro gets a cover 0.120 um
+# tall over its whole length, which holds the rail and its pads.
 set block [ord::get_db_block]
 set m4 [[$block getTech] findLayer M4]
 set grow [expr {round(0.012 * [$block getDefUnits])}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeram7_64x28" } {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
 set covers 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set pads {}
-    foreach sbox [$swire getWires] {
-      if { ![$sbox isVia] } {
-        continue
-      }
-      set via [$sbox getBlockVia]
-      if { $via eq "NULL" || [[$via getBottomLayer] getName] ne "M4" } {
-        continue
-      }
-      foreach box $macro_boxes {
-        if { [$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] &&
-             [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax] } {
-          lappend pads [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-          break
-        }
-      }
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeram7_64x28" } {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  if { $orient ni {R0 MX MY R180} } {
+    error "power grid: [$inst getName] has orientation $orient"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$net isSpecial] } {
+      continue
     }
-    foreach pad $pads {
-      lassign $pad x1 y1 x2 y2
-      odb::dbSBox_create $swire $m4 $x1 [expr {$y1 - $grow}] $x2 [expr {$y2 + $grow}] STRIPE
-      incr covers
+    set swire [lindex [$net getSWires] 0]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] ne $m4 } {
+          continue
+        }
+        # the master's rectangle in the block, by the instance's orientation
+        lassign [list [$box xMin] [$box xMax]] x0 x1
+        lassign [list [$box yMin] [$box yMax]] y0 y1
+        if { $orient in {MY R180} } {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if { $orient in {MX R180} } {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        odb::dbSBox_create $swire $m4 [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0 - $grow}] \
+          [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1 + $grow}] STRIPE
+        incr covers
+      }
     }
   }
 }
 if { $covers == 0 } {
-  error "power grid: no V4 pad found on a tap macro's rail"
+  error "power grid: no M4 supply rail found on a tap macro"
 }
-puts "power grid: $covers V4 pads on tap macro rails covered to 0.120 um"
+puts "power grid: $covers M4 supply rails of the tap macros covered to 0.120 um"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
