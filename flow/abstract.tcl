@@ -100,6 +100,13 @@ if { [info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne "" } {
   set bands [dict create]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    # only obstructions along the outline make a band: the top's M7
+    # obstructions beside the partitions' side edges (global_route.tcl)
+    # touch no edge of the die
+    if { [$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]
+         && [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax] } {
+      continue
+    }
     set layer [[$box getTechLayer] getName]
     set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
     if { ![dict exists $bands $layer] || $width < [dict get $bands $layer] } {
@@ -163,5 +170,9 @@ if { [info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne "" } {
   set sink [open $::env(ABSTRACT_LEF) w]
   puts -nonewline $sink [join $out "\n"]
   close $sink
-  puts "abstract: obstructions on [lsort [dict keys $bands]] cut back to the band along the outline"
+  if { [dict size $bands] } {
+    puts "abstract: obstructions on [lsort [dict keys $bands]] cut back to the band along the outline"
+  } else {
+    puts "abstract: no band along the outline"
+  }
 }
