@@ -199,7 +199,7 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 	cp $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc $(SHAPER)/6_0_fill.sdc
 	cp $(SHAPER_ORFS_RESULTS)/6_1_fill.odb $@
 
-# repair round on the routed database
+# repair rounds on the routed database
 # Slew, capacitance, setup and hold are repaired against the first final
 # report's parasitics, new and resized cells legalized around locked
 # neighbours, their nets and the clock's port net routed again, and the
@@ -207,7 +207,7 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 # passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
+		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 2)
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
@@ -218,6 +218,18 @@ $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
 		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
+# second round
+# In the release run of commit ab7bd84 the first round estimated setup at
+# +30.1 ps and sign-off read -159.9 ps on 124 endpoints (u_link/link_valid
+# to u_fifo's entries, through nets that the round had buffered, sized and
+# routed again) and slew over the limit on 491 pins, since the round sees
+# its own new nets only as straight lines. The second round reads the first
+# round's final report, in which those nets are routed and extracted.
+	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
+	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_2.rpt
 	$(SHAPER_ROUTE_ORFS) do-6_report
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
