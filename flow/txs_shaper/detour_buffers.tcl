@@ -277,13 +277,19 @@ foreach net [$block getNets] {
 # netlist
 set detour_master [[ord::get_db] findMaster $detour_cell]
 set detour_inserted 0
+set detour_index 0
 foreach plan $detour_plans {
   lassign $plan name span path_length places cluster
   set net [$block findNet $name]
   set moving [lmap entry $cluster {[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]}]
   for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
     lassign [lindex $places $index] x y
-    set buffer_name detour_$detour_inserted
+    # names run on past those of an earlier repair round
+    while {[$block findInst detour_$detour_index] ne "NULL" || [$block findNet detour_${detour_index}_out] ne "NULL"} {
+      incr detour_index
+    }
+    set buffer_name detour_$detour_index
+    incr detour_index
     set inst [odb::dbInst_create $block $detour_master $buffer_name]
     set output [odb::dbNet_create $block ${buffer_name}_out]
     foreach iterm $moving {
