@@ -59,8 +59,11 @@ the plan, in which nothing was run.
        each half of the east strip a tree of its own: sign-off's port
        register skew and clock pin slew pass at every corner. Run
        ``shaper_route_11``: 491.6 ps and 147.2 ps, late at a tap macro of
-       ``u_preeq_0`` against a ``u_window`` register. Open for the skew
-       across both levels (see runs/shaper_closure.rst, "Fifth round")
+       ``u_preeq_0`` against a ``u_window`` register. Release run
+       (``shaper_route_13``): 528.7 ps and 132.8 ps, late at a tap macro of
+       ``u_preeq_7`` against the link registers, which now lead the
+       partitions' mean on purpose. Open for the skew across both levels
+       (runs/shaper_closure.rst, "Sixth round")
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -84,7 +87,10 @@ the plan, in which nothing was run.
        ``u_preeq_7``, over the top's limit by 0.0008 point, 2.680% added.
        Run ``shaper_route_10``: 2.2098%. Run ``shaper_route_11``, with M8
        straps at a quarter of the bump pitch: 2.3568%, so the third is
-       kept. Reopened
+       kept. Release run (``shaper_route_13``), with three straps of each
+       net in each third of the bump pitch on M8 and M9: 1.1227% on VDD
+       and 1.2054% on VSS, 1.559% and 1.659% added to the partition's
+       0.436% and 0.454% (``preeq_route_9``). Closed
    * - R4
      - 16 credits at a 32-cycle round trip give 32 words in 36 cycles
        (89%), because a request is outstanding for the round trip and four
@@ -155,7 +161,12 @@ the plan, in which nothing was run.
        at FF; the top of ``shaper_route_10`` is balanced to them. Run
        ``preeq_route_7`` passes sign-off alone on the second budget, with
        a func setup figure of its own on the scan inputs (169.8 ps at SS,
-       99.1 ps at FF). Open for the 25 ps rule at the top
+       99.1 ps at FF). Release run (``preeq_route_9``, 170.6 ps and 99.8
+       ps; ``shaper_route_13``): every group passes flat, and the 25 ps rule
+       fails on three groups at SS (``rst_n`` of ``u_preeq_0`` and
+       ``u_preeq_3``, ``eq_clip`` of ``u_preeq_0``) and three hold groups
+       at FF (``tap_read`` and ``tap_write``). Open for the 25 ps rule at
+       the top
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -187,7 +198,11 @@ the plan, in which nothing was run.
        and again after the repair round. Runs ``shaper_route_10`` to
        ``_12`` end global routing with 227, 282 and 321, the last with M7
        closed over the partitions' side margins, and its router with no
-       violation. Open until the overflow is 0
+       violation. Global placement then filled the row channel with the
+       slot FIFO and the sequencer, whose local nets sent east-west wires
+       round the bands; kept out by soft blockages, the release run
+       (``shaper_route_13``) ends global routing with 174 and its router
+       with no violation. Open until the overflow is 0
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -287,7 +302,10 @@ Later change
        ``shaper_route_7``), 367 with narrower grid stacks (run
        ``shaper_route_8``), no guide over 600 um; 246 in run
        ``shaper_route_9``, 4 guides over 400 um (32), and the hub net's
-       detour replaced by straight guides
+       detour replaced by straight guides; 174 in the release run
+       (``shaper_route_13``), with global placement kept out of the row
+       channel beside the partitions (runs/shaper_closure.rst, "Sixth
+       round"). Open until the overflow is 0
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

@@ -11,9 +11,9 @@ beside their pins. The supply enters from flip-chip bumps on the block's M9
 straps. Ports, registers and behaviour are given in the Takahe-TXS
 interface, and the structure in the Takahe-TXS design plan.
 
-The block is not signed off. Figures that depend on the top's clock tree and
-bump grid come from the next run of the top and are given here as the plan's
-until that run is routed.
+The block is not signed off: its top misses setup and slew at SS (see the
+README). Figures come from the release run of release 1.0 (partition run
+``preeq_route_9``, top run ``shaper_route_13``) unless a run is named.
 
 Outline
 -------
@@ -150,13 +150,15 @@ insertion, both levels               450 ps, 473 ps with the 5% late derate
 skew, both levels                    55 ps, about 75 ps with 5% derates
 ==================================== ==========================================
 
-The routed partition measures 169.8 ps at SS, 124.5 ps at TT and 99.1 ps at
-FF from its clock pin to its mean register on the second budget (run
-``preeq_route_7``). In run ``shaper_route_12`` the latest register or macro
-clock pin of both levels is reached 515.1 ps after the ``clk`` port at SS
+The routed partition measures 170.6 ps at SS, 125.2 ps at TT and 99.8 ps at
+FF from its clock pin to its mean register. The latest register or macro
+clock pin of both levels is reached 528.7 ps after the ``clk`` port at SS
 with derates (``make clock-tree``), and the skew across both levels is
-151.7 ps against the plan's 100 ps. The top's Liberty views, once built by
-``make shaper-views``, carry the routed latency in their port arcs.
+132.8 ps against the plan's 100 ps. From the ``clk`` pin to the top's
+mean register the views give 421.3 ps at SS, 315.2 ps at TT and 253.6 ps
+at FF, and they carry the routed latency in their port arcs. The link registers in the west strip are clocked up to 49 ps ahead of
+the partitions' register mean on purpose (useful skew), which the input
+budget of the link ports allows.
 
 Port budgets
 ------------
@@ -211,18 +213,19 @@ Supply
 
 The supply pins are the block's M9 straps of ``VDD`` and ``VSS``. Below them
 the top has M8 straps, M7 strap pairs every 5.4 um that join the M8 mesh to
-the partitions' M6 straps, and M1 and M2 rails. The mesh of the next run of
-the top has straps 1.8 um wide, one of each net every 16.7 um (a third of the
-bump pitch), mirrored about the die's centre with ``VDD`` and ``VSS``
-swapped, so each rail has M9 straps over M8 straps of its own net across the
-whole die, strips included.
+the partitions' M6 straps, and M1 and M2 rails. The M8 and M9 straps are
+1.8 um wide, with a strap of each net every 5.56 um (a ninth of the bump
+pitch) and the two nets alternating 2.78 um apart, on a lattice mirrored
+about the die's centre with ``VDD`` and ``VSS`` swapped, so each rail has M9
+straps over M8 straps of its own net across the whole die, strips included.
 
 The block assumes flip-chip bumps of 16 um with each rail's bumps 50 um apart
 in x and y, on a grid centred on the die. Both rails use seven columns 50 um
 apart centred at x 163.3 um. ``VDD`` rows are 50 um apart through y 143.8 um
 and ``VSS`` rows 50 um apart through y 168.8 um, 12.5 um below and above the
-die's centre. Each bump sits on the nearest M9 strap of its own net. Sign-off
-takes each bump as three points of that strap, 6 um apart, under the pad.
+die's centre. Each bump's current enters the M9 strap of its own net nearest the bump's
+column, 1.39 um from it. Sign-off takes each bump as three points of that
+strap, 6 um apart, under the pad.
 
 The static drop limit is 3% of the supply per rail (18.9 mV at SS, 0.63 V),
 shared between the levels because their drops add.
@@ -230,21 +233,18 @@ shared between the levels because their drops add.
 ================ ====== ===================================== ==============================
 level            limit  VDD, VSS                              run
 ================ ====== ===================================== ==============================
-partition        0.8%   0.48%, 0.51%                          ``preeq_route_2``
-top              2.2%   not yet measured with the centred     next run of the top
-                        grid (3.135%, 2.786% before)          (``shaper_route_5`` before)
-both added       3%     not yet measured (3.614%, 3.298%      next run of the top
-                        before)                               (``shaper_route_5`` before)
+partition        0.8%   0.436%, 0.454%                        ``preeq_route_9``
+top              2.2%   1.1227%, 1.2054%                      ``shaper_route_13``
+both added       3%     1.559%, 1.659% (``make ir-sum``)      ``shaper_route_13``
 ================ ====== ===================================== ==============================
 
-The earlier figures of the top come from a grid that started at the first M9
-straps of an older, narrower die and left the east strip 40 um from a
-``VDD`` bump. That grid is replaced. Every drop figure is an estimate,
-because each tap macro is taken at the specification's 1.0 mW.
+Every drop figure is an estimate, because each tap macro is taken at the
+specification's 1.0 mW. The top's worst drops lie at the outer partitions,
+between bump columns.
 
-The sign-off power of the whole block at SS is 239.8 mW (run
-``shaper_route_5``), with 26.31 mW in each partition under the workload (run
-``preeq_route_2``). Both are estimates for the same reason.
+The sign-off power of the whole block at SS is 242.2 mW under the
+workload, with 26.49 mW in each partition. Both are estimates for the same
+reason.
 
 Reset
 -----
@@ -293,9 +293,8 @@ chains        level        length       inverts
 ============= ============ ============ ========
 
 The chains hold 16,013 flops, 4,789 in the top and 1,403 in each partition.
-Shift through all 52 chains was checked on the routed top of run
-``shaper_route_5`` (``make scan-shift-txs_shaper``), and the next run of the
-top stitches its chains to the same lengths. The longest chain takes 1,198
+Shift through all 52 chains was checked on the routed netlists of the
+release run (``make scan-shift-txs_shaper``, 16,013 flops, none failed). The longest chain takes 1,198
 shift cycles, 11.98 us at 100 MHz.
 
 Hand-off views
@@ -310,9 +309,9 @@ make target                  builds
 ``make preeq-views``         the partition's abstract LEF, its Liberty at SS, TT
                              and FF, and its pin-to-register clock latency at
                              each corner
-``make shaper-views``        the top's abstract LEF and its Liberty at SS and FF,
-                             each read with the partition's Liberty of the same
-                             corner
+``make shaper-views``        the top's abstract LEF and its Liberty at SS, TT
+                             and FF, each read with the partition's Liberty of
+                             the same corner
 ``make handoff-txs_preeq``   the partition's GDS, netlist, SPEF and SDC with its
                              views, in build/handoff/txs_preeq
 ``make handoff-txs_shaper``  the top's GDS with the partitions merged, netlist,
@@ -321,9 +320,8 @@ make target                  builds
 ``make handoff``             both of the above
 ============================ ===================================================
 
-The partition's views exist from run ``preeq_route_2``. The top's views
-have not been built. They come from the next run of the top once it is
-routed.
+Both levels' views come from the release run's databases, built by ``make
+handoff`` at commit 3cb25bd.
 
 Estimates and pending figures
 -----------------------------
@@ -337,25 +335,14 @@ Supply.
 ===================================== ===================================== ==================
 figure                                value                                 run
 ===================================== ===================================== ==================
-partition setup at SS, hold at FF     +15.1 ps, +4.4 ps                     ``preeq_route_2``
-partition ports alone, func           setup +63.6 ps at SS (``eq_data``),   ``preeq_route_2``
-                                      hold +33.9 ps at FF (``win_data``)
+partition setup at SS, hold at FF     +20.4 ps, +4.5 ps                     ``preeq_route_9``
+top setup at SS, hold at FF           -159.9 ps (124 endpoints), +1.6 ps    ``shaper_route_13``
+flat setup at SS, hold at FF          -159.9 ps, met                        ``shaper_route_13``
+insertion, skew across both levels    528.7 ps, 132.8 ps                    ``shaper_route_13``
+port registers against their mean     34.6 ps (limit 50 ps)                 ``shaper_route_13``
 ===================================== ===================================== ==================
 
-The following figures of the top depend on its new tree and are not yet
-measured, and neither are the top's drops under Supply. The last routed top,
-with the tree being replaced, is given for reference. Its slacks time the
-partitions by their views, which hold the tap macros, so they are estimates
-as well. The plan's figures are under Clock.
-
-=================================== ================ ============================
-figure                              limit            ``shaper_route_5``
-=================================== ================ ============================
-insertion, ``clk`` pin to latest    595 ps           986.9 ps
-register at SS, derated
-skew across both levels at SS,      100 ps           532.2 ps
-derated
-port registers against the mean     50 ps            151.8 ps
-register arrival at SS
-top setup at SS, hold at FF         0 ps             -2,134.8 ps, -221.3 ps
-=================================== ================ ============================
+The top's setup misses lie on paths of its own, from ``u_link/link_valid``
+to the slot FIFO's entries; the partitions' ports keep positive slack flat
+at both corners. A second repair round on the routed top (run
+``shaper_route_14``) is recorded in runs/shaper_closure.rst.

@@ -179,7 +179,12 @@ is sized by those vertical wires: at 6 um the east strip's vertical tracks
 were 91% used at global routing (run ``shaper_route_3``), at 14 um 59%
 (``shaper_route_5``). Repair buffers on wires that cross a partition's
 column stand in the corridors, not in the column channels, since the wire
-can only cross there. The corridors take them in proportion to their
+can only cross there. Global placement is kept out of the row channel
+beside the partitions by soft blockages, which repair and legalization
+ignore: left free, it put the slot FIFO, the sequencer and the
+configuration registers there (about 2,200 cells, run
+``shaper_route_12``), whose local nets took the channel's tracks and sent
+the link-to-decoder wires round through the bands. The corridors take them in proportion to their
 heights, with the row channel at half of its own, because it also carries
 the clock's hub and head nets.
 
@@ -228,7 +233,9 @@ arrivals. The top's registers hang on six taps by group (link registers,
 output registers, the clock gates, and the rest by x into west, spine and
 east), the tree builder works only below the taps, and delay buffers at
 each tap's root bring its group's mean arrival to the partitions' register
-mean. Each group's arrival below its tap is taken from the placement
+mean. The link registers in the west strip may lead that mean by up to
+49 ps (useful skew): their inputs have slack to spare, and their paths to
+the decoder in the spine cross the row channel. Each group's arrival below its tap is taken from the placement
 estimate plus that group's offset measured once on global routing's
 parasitics, since routed, in run ``shaper_route_8``, the west strip's
 registers arrived 135 ps after the spine's when the delay buffers had been
@@ -270,8 +277,13 @@ Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over
 the macros; the M6 straps, the partition's supply pins, end at its core,
 2.16 um inside the outline, and the partition's router keeps M5 and M6 out
 of a 0.4 um band along the outline, which its abstract leaves open, so that
-the top's vias beside a partition meet nothing of it. The top adds M7 straps
-that join the partitions' M6 to an M8 and M9 mesh, and joins its own rails
+the top's vias beside a partition meet nothing of it. The macros' supply rails are M4, crossed
+by M5 straps; each V4 pad on a rail is covered with M4 0.120 um tall, since
+the macro has no layout in the GDS and the 0.096 um pad alone breaks the
+deck's width-multiple rule (M4.W.3). The top adds M7 straps
+that join the partitions' M6 to an M8 and M9 mesh, 1.8 um straps of each
+net every ninth of the bump pitch (5.56 um), laid on a lattice mirrored
+about the die's centre so that each bump stands on a strap of its own net, and joins its own rails
 to the M7 straps by via stacks two cut columns wide: stacks as wide as the
 straps took M3 to M6 tracks at every rail and raised global-route overflow
 from 615 to 1,406 on a placed trial. The block is fed from a flip-chip bump array with each rail's bumps

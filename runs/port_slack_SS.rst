@@ -1,5 +1,5 @@
 .. Copied from build/checks/port_slack/port_slack_SS.rst, written by make port-slack
-.. (scripts/timing) on the sign-off runs of shaper_route_12 and preeq_route_7, second budget
+.. (scripts/timing) in the release run (shaper_route_13 and preeq_route_9), second budget
 .. with the func scan input figure of 755 ps.
 
 Partition port slack at SS
@@ -13,92 +13,92 @@ more than 25 ps worse flat than alone, which breaks the rule at SS.
 =========  =========  ====  ==========  ===========  =========  ==========  ======================
 instance   port       bits  setup flat  setup alone  hold flat  hold alone  note
 =========  =========  ====  ==========  ===========  =========  ==========  ======================
-u_preeq_0  eq_clip    5     515.8       431.5        161.1      130.4
-u_preeq_0  eq_data    128   562.1       571.8        143.4      101.1
-u_preeq_0  rst_n      1     151.3       236.4        588.3      51.9        setup 85.1 worse flat
+u_preeq_0  eq_clip    5     357.0       423.8        250.8      136.3       setup 66.7 worse flat
+u_preeq_0  eq_data    128   619.5       578.4        112.6      101.6
+u_preeq_0  rst_n      1     54.0        237.9        665.6      50.3        setup 183.9 worse flat
 u_preeq_0  scan_en    1     none        none         none       none
-u_preeq_0  scan_in    6     54.7        24.9         166.1      31.3
-u_preeq_0  scan_out   6     65.8        38.5         232.0      114.3
-u_preeq_0  tap_addr   6     208.8       46.1         299.1      92.0
-u_preeq_0  tap_read   1     411.6       319.9        389.6      163.3
-u_preeq_0  tap_write  1     345.0       295.1        473.8      181.4
-u_preeq_0  win_data   120   536.2       476.7        67.3       44.9
-u_preeq_0  win_valid  1     339.6       315.0        451.9      99.1
-u_preeq_1  eq_clip    5     577.6       431.5        184.8      130.4
-u_preeq_1  eq_data    128   605.9       571.8        134.7      101.1
-u_preeq_1  rst_n      1     354.8       236.4        410.5      51.9
+u_preeq_0  scan_in    6     90.1        20.4         144.2      27.1
+u_preeq_0  scan_out   6     50.1        39.3         240.2      123.1
+u_preeq_0  tap_addr   6     279.0       46.7         269.5      88.8
+u_preeq_0  tap_read   1     328.6       324.8        477.1      157.5
+u_preeq_0  tap_write  1     427.7       296.9        383.9      180.0
+u_preeq_0  win_data   120   517.8       474.5        113.3      45.8
+u_preeq_0  win_valid  1     398.2       317.6        406.3      95.0
+u_preeq_1  eq_clip    5     558.1       423.8        197.9      136.3
+u_preeq_1  eq_data    128   605.3       578.4        127.8      101.6
+u_preeq_1  rst_n      1     345.6       237.9        407.4      50.3
 u_preeq_1  scan_en    1     none        none         none       none
-u_preeq_1  scan_in    6     174.9       24.9         76.8       31.3
-u_preeq_1  scan_out   6     135.5       38.5         157.3      114.3
-u_preeq_1  tap_addr   6     254.3       46.1         212.7      92.0
-u_preeq_1  tap_read   1     515.2       319.9        298.0      163.3
-u_preeq_1  tap_write  1     535.4       295.1        302.7      181.4
-u_preeq_1  win_data   120   656.7       476.7        101.6      44.9
-u_preeq_1  win_valid  1     462.3       315.0        342.0      99.1
-u_preeq_2  eq_clip    5     593.9       431.5        152.4      130.4
-u_preeq_2  eq_data    128   608.4       571.8        128.1      101.1
-u_preeq_2  rst_n      1     413.5       236.4        357.9      51.9
+u_preeq_1  scan_in    6     146.9       20.4         100.7      27.1
+u_preeq_1  scan_out   6     131.1       39.3         170.7      123.1
+u_preeq_1  tap_addr   6     578.5       46.7         158.9      88.8
+u_preeq_1  tap_read   1     487.4       324.8        331.1      157.5
+u_preeq_1  tap_write  1     508.4       296.9        311.9      180.0
+u_preeq_1  win_data   120   551.5       474.5        103.1      45.8
+u_preeq_1  win_valid  1     488.3       317.6        326.5      95.0
+u_preeq_2  eq_clip    5     564.9       423.8        182.8      136.3
+u_preeq_2  eq_data    128   603.8       578.4        138.3      101.6
+u_preeq_2  rst_n      1     446.3       237.9        318.1      50.3
 u_preeq_2  scan_en    1     none        none         none       none
-u_preeq_2  scan_in    6     145.7       24.9         104.8      31.3
-u_preeq_2  scan_out   6     130.9       38.5         178.8      114.3
-u_preeq_2  tap_addr   6     229.0       46.1         270.7      92.0
-u_preeq_2  tap_read   1     468.0       319.9        342.3      163.3
-u_preeq_2  tap_write  1     465.7       295.1        367.0      181.4
-u_preeq_2  win_data   120   549.6       476.7        106.0      44.9
-u_preeq_2  win_valid  1     511.2       315.0        295.5      99.1
-u_preeq_3  eq_clip    5     525.9       431.5        134.0      130.4
-u_preeq_3  eq_data    128   600.0       571.8        129.4      101.1
-u_preeq_3  rst_n      1     76.3        236.4        651.6      51.9        setup 160.1 worse flat
+u_preeq_2  scan_in    6     133.6       20.4         106.5      27.1
+u_preeq_2  scan_out   6     140.5       39.3         192.8      123.1
+u_preeq_2  tap_addr   6     531.2       46.7         197.5      88.8
+u_preeq_2  tap_read   1     537.9       324.8        282.8      157.5
+u_preeq_2  tap_write  1     571.6       296.9        252.9      180.0
+u_preeq_2  win_data   120   651.0       474.5        96.6       45.8
+u_preeq_2  win_valid  1     563.3       317.6        256.4      95.0
+u_preeq_3  eq_clip    5     490.5       423.8        252.1      136.3
+u_preeq_3  eq_data    128   620.1       578.4        115.6      101.6
+u_preeq_3  rst_n      1     52.7        237.9        661.1      50.3        setup 185.2 worse flat
 u_preeq_3  scan_en    1     none        none         none       none
-u_preeq_3  scan_in    6     76.8        24.9         166.5      31.3
-u_preeq_3  scan_out   6     41.9        38.5         252.3      114.3
-u_preeq_3  tap_addr   6     112.2       46.1         362.5      92.0
-u_preeq_3  tap_read   1     364.9       319.9        435.0      163.3
-u_preeq_3  tap_write  1     373.1       295.1        448.7      181.4
-u_preeq_3  win_data   120   577.4       476.7        87.2       44.9
-u_preeq_3  win_valid  1     360.8       315.0        433.2      99.1
-u_preeq_4  eq_clip    5     466.8       431.5        246.3      130.4
-u_preeq_4  eq_data    128   560.8       571.8        151.0      101.1
-u_preeq_4  rst_n      1     531.2       236.4        244.7      51.9
+u_preeq_3  scan_in    6     32.1        20.4         153.9      27.1
+u_preeq_3  scan_out   6     59.9        39.3         263.8      123.1
+u_preeq_3  tap_addr   6     393.9       46.7         299.4      88.8
+u_preeq_3  tap_read   1     445.7       324.8        363.6      157.5
+u_preeq_3  tap_write  1     406.0       296.9        405.5      180.0
+u_preeq_3  win_data   120   521.4       474.5        114.1      45.8
+u_preeq_3  win_valid  1     433.6       317.6        375.8      95.0
+u_preeq_4  eq_clip    5     498.7       423.8        206.7      136.3
+u_preeq_4  eq_data    128   612.3       578.4        111.0      101.6
+u_preeq_4  rst_n      1     483.1       237.9        274.7      50.3
 u_preeq_4  scan_en    1     none        none         none       none
-u_preeq_4  scan_in    6     98.2        24.9         121.8      31.3
-u_preeq_4  scan_out   6     71.5        38.5         197.2      114.3
-u_preeq_4  tap_addr   6     410.3       46.1         231.5      92.0
-u_preeq_4  tap_read   1     422.1       319.9        380.5      163.3
-u_preeq_4  tap_write  1     403.2       295.1        420.5      181.4
-u_preeq_4  win_data   120   551.9       476.7        70.4       44.9
-u_preeq_4  win_valid  1     254.9       315.0        527.9      99.1        setup 60.1 worse flat
-u_preeq_5  eq_clip    5     638.4       431.5        152.9      130.4
-u_preeq_5  eq_data    128   591.5       571.8        146.4      101.1
-u_preeq_5  rst_n      1     642.0       236.4        142.8      51.9
+u_preeq_4  scan_in    6     89.2        20.4         139.8      27.1
+u_preeq_4  scan_out   6     84.8        39.3         214.9      123.1
+u_preeq_4  tap_addr   6     381.8       46.7         279.6      88.8
+u_preeq_4  tap_read   1     418.6       324.8        392.3      157.5
+u_preeq_4  tap_write  1     442.0       296.9        371.9      180.0
+u_preeq_4  win_data   120   500.8       474.5        105.3      45.8
+u_preeq_4  win_valid  1     315.3       317.6        482.1      95.0
+u_preeq_5  eq_clip    5     646.5       423.8        132.5      136.3
+u_preeq_5  eq_data    128   599.8       578.4        119.3      101.6
+u_preeq_5  rst_n      1     607.2       237.9        165.7      50.3
 u_preeq_5  scan_en    1     none        none         none       none
-u_preeq_5  scan_in    6     191.7       24.9         62.9       31.3
-u_preeq_5  scan_out   6     128.9       38.5         191.6      114.3
-u_preeq_5  tap_addr   6     302.4       46.1         172.0      92.0
-u_preeq_5  tap_read   1     517.0       319.9        294.7      163.3
-u_preeq_5  tap_write  1     528.2       295.1        307.8      181.4
-u_preeq_5  win_data   120   662.8       476.7        89.5       44.9
-u_preeq_5  win_valid  1     418.8       315.0        380.0      99.1
-u_preeq_6  eq_clip    5     673.4       431.5        122.3      130.4
-u_preeq_6  eq_data    128   598.0       571.8        125.3      101.1
-u_preeq_6  rst_n      1     576.7       236.4        205.4      51.9
+u_preeq_5  scan_in    6     172.6       20.4         107.3      27.1
+u_preeq_5  scan_out   6     126.6       39.3         188.0      123.1
+u_preeq_5  tap_addr   6     520.6       46.7         209.8      88.8
+u_preeq_5  tap_read   1     530.1       324.8        291.5      157.5
+u_preeq_5  tap_write  1     538.6       296.9        284.0      180.0
+u_preeq_5  win_data   120   603.3       474.5        92.7       45.8
+u_preeq_5  win_valid  1     512.9       317.6        300.5      95.0
+u_preeq_6  eq_clip    5     645.1       423.8        127.0      136.3
+u_preeq_6  eq_data    128   590.6       578.4        127.6      101.6
+u_preeq_6  rst_n      1     639.1       237.9        135.9      50.3
 u_preeq_6  scan_en    1     none        none         none       none
-u_preeq_6  scan_in    6     159.3       24.9         87.8       31.3
-u_preeq_6  scan_out   6     126.2       38.5         168.2      114.3
-u_preeq_6  tap_addr   6     287.8       46.1         247.2      92.0
-u_preeq_6  tap_read   1     442.2       319.9        365.1      163.3
-u_preeq_6  tap_write  1     453.9       295.1        378.1      181.4
-u_preeq_6  win_data   120   660.7       476.7        105.5      44.9
-u_preeq_6  win_valid  1     465.8       315.0        336.2      99.1
-u_preeq_7  eq_clip    5     496.2       431.5        220.0      130.4
-u_preeq_7  eq_data    128   589.9       571.8        135.9      101.1
-u_preeq_7  rst_n      1     524.9       236.4        247.0      51.9
+u_preeq_6  scan_in    6     184.5       20.4         78.2       27.1
+u_preeq_6  scan_out   6     113.5       39.3         182.7      123.1
+u_preeq_6  tap_addr   6     520.0       46.7         199.7      88.8
+u_preeq_6  tap_read   1     597.3       324.8        184.2      157.5
+u_preeq_6  tap_write  1     600.4       296.9        181.9      180.0
+u_preeq_6  win_data   120   660.5       474.5        83.9       45.8
+u_preeq_6  win_valid  1     566.2       317.6        250.3      95.0
+u_preeq_7  eq_clip    5     463.4       423.8        225.3      136.3
+u_preeq_7  eq_data    128   612.1       578.4        113.6      101.6
+u_preeq_7  rst_n      1     450.8       237.9        300.0      50.3
 u_preeq_7  scan_en    1     none        none         none       none
-u_preeq_7  scan_in    6     125.8       24.9         127.5      31.3
-u_preeq_7  scan_out   6     71.9        38.5         226.5      114.3
-u_preeq_7  tap_addr   6     220.4       46.1         328.5      92.0
-u_preeq_7  tap_read   1     356.6       319.9        441.7      163.3
-u_preeq_7  tap_write  1     356.5       295.1        464.2      181.4
-u_preeq_7  win_data   120   567.1       476.7        91.1       44.9
-u_preeq_7  win_valid  1     336.4       315.0        450.4      99.1
+u_preeq_7  scan_in    6     121.6       20.4         128.4      27.1
+u_preeq_7  scan_out   6     64.2        39.3         243.1      123.1
+u_preeq_7  tap_addr   6     385.7       46.7         294.3      88.8
+u_preeq_7  tap_read   1     427.7       324.8        386.2      157.5
+u_preeq_7  tap_write  1     460.3       296.9        356.6      180.0
+u_preeq_7  win_data   120   552.5       474.5        99.9       45.8
+u_preeq_7  win_valid  1     538.8       317.6        276.8      95.0
 =========  =========  ====  ==========  ===========  =========  ==========  ======================

@@ -28,3 +28,7 @@ preeq_route_6,txs_preeq,D=2 25896 cells,GDS and sign-off (scan inputs ask 20 ps 
 preeq_route_7,txs_preeq,D=2 25896 cells,GDS and sign-off from preeq_route_6's placement (4 threads; scan inputs 40 ps less setup figure in the flow; func scan input figure 755 ps at sign-off: PASS),,3768,63.0,24.9,,,6.9,,0 router markers; DRC and LVS pass,shaper_closure.rst
 shaper_route_11,txs_shaper,21183 cells and 8 routed partition views of preeq_route_6,GDS and sign-off run (M8 every quarter bump pitch; repair round margins 30 and 20 ps; BUFx8 detour buffers also by slew),31388,4686,,-97.9,-1085.1,22.7,5.2,282 (CUGR M2-M7),8 router markers (M6 shorts); 208 judged DRC markers (M4.W.3); 2 LVS shorts,shaper_closure.rst
 shaper_route_12,txs_shaper,21183 cells and 8 routed partition views of preeq_route_7,GDS and sign-off run (M7 closed over partition side margins; M8 as in shaper_route_10; detour buffers by slew only at drivers meeting setup),30674,4622,,-37.2,-110.2,14.3,-0.8,321 (CUGR M2-M7),0 router markers; 208 judged DRC markers (M4.W.3); LVS clean,shaper_closure.rst
+shaper_grt_repair,txs_shaper,shaper_route_12's global route,repair_design with global routing's parasitics (failed: RSZ-0074 on a CUGR route),,,,-359.3,-239200,,,321 (CUGR M2-M7),,shaper_closure.rst
+shaper_place_13,txs_shaper,21183 cells and 8 routed partition views of preeq_route_7 (shaper_route_12's netlist),trial from floorplan to global routing (soft blockages over the row channel; link group lead),,,,-347.4,-9100,,,166 (CUGR M2-M7),,shaper_closure.rst
+preeq_route_8,txs_preeq,D=2 25896 cells,GDS and sign-off (V4 pads on the tap macros' rails covered to 0.120 um; FAIL: 26 M4.AUX.3 markers where the covers meet the macros' LEF rails),,3762,,20.4,,,4.5,,0 router markers; LVS passes,shaper_closure.rst
+preeq_route_9,txs_preeq,D=2 25896 cells,GDS and sign-off in the release run of commit ab7bd84 (M4 covers over the tap macros' whole rails; 8 threads; PASS),32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,shaper_closure.rst
