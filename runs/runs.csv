@@ -32,3 +32,5 @@ shaper_grt_repair,txs_shaper,shaper_route_12's global route,repair_design with g
 shaper_place_13,txs_shaper,21183 cells and 8 routed partition views of preeq_route_7 (shaper_route_12's netlist),trial from floorplan to global routing (soft blockages over the row channel; link group lead),,,,-347.4,-9100,,,166 (CUGR M2-M7),,shaper_closure.rst
 preeq_route_8,txs_preeq,D=2 25896 cells,GDS and sign-off (V4 pads on the tap macros' rails covered to 0.120 um; FAIL: 26 M4.AUX.3 markers where the covers meet the macros' LEF rails),,3762,,20.4,,,4.5,,0 router markers; LVS passes,shaper_closure.rst
 preeq_route_9,txs_preeq,D=2 25896 cells,GDS and sign-off in the release run of commit ab7bd84 (M4 covers over the tap macros' whole rails; 8 threads; PASS),32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_route_13,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,GDS and sign-off in the release run of commit ab7bd84 (row channel kept free of logic; link group lead; M8 and M9 at three straps a third; FAIL on stale pending rows; slack and electrical open),30889,4619,,-159.9,-7192.2,32.5,1.6,174 (CUGR M2-M7),0 router markers; DRC clean on judged rules; LVS clean,shaper_closure.rst
+shaper_route_14,txs_shaper,shaper_route_13 routed database,second repair round by hand with the make rule commands of commit 23e6ea9 (12 threads); sign-off OPEN (slack; electrical; record),31305,4666,,-120.9,-2978.9,34.4,13.9,174 (CUGR M2-M7),0 router markers; DRC clean on judged rules; LVS clean,shaper_closure.rst
