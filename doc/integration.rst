@@ -153,12 +153,13 @@ skew, both levels                    55 ps, about 75 ps with 5% derates
 The routed partition measures 170.6 ps at SS, 125.2 ps at TT and 99.8 ps at
 FF from its clock pin to its mean register. The latest register or macro
 clock pin of both levels is reached 528.7 ps after the ``clk`` port at SS
-with derates (``make clock-tree``), and the skew across both levels is
-132.8 ps against the plan's 100 ps. From the ``clk`` pin to the top's
-mean register the views give 421.3 ps at SS, 315.2 ps at TT and 253.6 ps
-at FF, and they carry the routed latency in their port arcs. The link registers in the west strip are clocked up to 49 ps ahead of
-the partitions' register mean on purpose (useful skew), which the input
-budget of the link ports allows.
+with derates (``make clock-tree``), and the skew across both levels is 132.8
+ps against the plan's 100 ps. From the ``clk`` pin to the top's mean
+register the views give 421.3 ps at SS, 315.2 ps at TT and 253.6 ps at FF,
+and they carry the routed latency in their port arcs. The link registers in
+the west strip are clocked up to 49 ps ahead of the partitions' register
+mean on purpose (useful skew), which the input budget of the link ports
+allows.
 
 Port budgets
 ------------

@@ -31,7 +31,7 @@ runs/shaper_closure.rst ("Sixth round", "Release run") the record.
 | level | verdict of the release run |
 |---|---|
 | `txs_preeq` | SIGNOFF PASS, 27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable |
-| `txs_shaper` | SIGNOFF FAIL, 24 checks passed; open: slack, electrical; failed: ir, drc and record, each only on a pending row that the run no longer needed ("nothing fails under the pending row"); those rows are removed since |
+| `txs_shaper` | SIGNOFF FAIL, 24 checks passed; open: slack, electrical; failed: ir, drc and record, each only on a pending row that the run no longer needed ("nothing fails under the pending row"); those rows have been removed |
 
 The clone lay outside the project's folder, so neither run had a lock to
 compare; `signoff lock` in the project's folder gives LOCK PASS.
@@ -70,7 +70,7 @@ each partition by its Liberty view; flat timing reads both netlists.
 | IR drop, both levels added | 3% | 1.559% VDD, 1.659% VSS (`make ir-sum`) | |
 | port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | |
 | clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 527.2 ps, 133.7 ps |
-| top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps (SS, placement estimate) | |
+| top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps; the spine and the north half of the east strip -17.2 and -19.2 ps, outside the target (SS, placement estimate) | |
 | flat timing | 0 | func setup -159.9 ps at SS; func FF and mode shift pass (`make flat-timing`) | func setup -120.9 ps at SS; func FF and mode shift pass |
 | partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF (runs/port_slack_SS.rst, _FF.rst) | the same 3 groups at SS (`rst_n` 199.3 and 195.3 ps, `eq_clip` 66.2 ps) and 3 hold groups at FF |
 | SLVT share | at most 28% | 6.75% whole design; 7.22% partition, 2.77% top | |
@@ -113,7 +113,13 @@ Open, each with its row in signoff/pending:
 - the 25 ps rule at SS on `rst_n` of `u_preeq_0` and `u_preeq_3` and
   `eq_clip` of `u_preeq_0`, and on hold at FF on `tap_read` and
   `tap_write` of `u_preeq_2` and `u_preeq_6`;
-- global-route overflow of 174 left to the detailed router;
+- global-route overflow of 174 left to the detailed router.
+
+Open without a pending row, since no check fails on them:
+
+- the top's register groups against the partitions' register mean: the
+  spine and the north half of the east strip stand 17.2 and 19.2 ps ahead
+  (target 15 ps), and the link registers 35.7 ps ahead on purpose;
 - mutants: `in_rst_n` stuck at 1, `in_tap_read` stuck at 1 and an
   inverted `scan_en` at a stripe's clock gate survive the draws; the
   partition bench run that kills three of them rests on behaviour that the
@@ -157,7 +163,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
-on the placed partition and on the top's synthesized netlist. It passed on a clean clone of commit CICOMMIT with an empty HOME in CITIME.
+on the placed partition and on the top's synthesized netlist. It passed on a clean clone of commit c9a6e29 with an empty HOME in 5 min 52 s.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes. A clean `make
