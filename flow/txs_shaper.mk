@@ -89,7 +89,7 @@ $(eval $(call shaper_stage,2_1_floorplan,$(SHAPER)/1_synth.v $(SHAPER_ABSTRACT)/
 $(eval $(call shaper_stage,2_2_power,$(SHAPER)/2_1_floorplan.odb,$(SHAPER_FLOW)/power.tcl))
 $(eval $(call shaper_stage,2_3_scan,$(SHAPER)/2_2_power.odb,flow/txs_preeq/scan_swap.tcl flow/txs_preeq/common.tcl $(SHAPER_PARTITION_SETTINGS),$(SHAPER_SWAP)))
 $(eval $(call shaper_stage,3_1_global,$(SHAPER)/2_3_scan.odb,$(SHAPER_FLOW)/global_place.tcl))
-$(eval $(call shaper_stage,3_2_repair,$(SHAPER)/3_1_global.odb,$(SHAPER_FLOW)/repair.tcl))
+$(eval $(call shaper_stage,3_2_repair,$(SHAPER)/3_1_global.odb,$(SHAPER_FLOW)/repair.tcl $(SHAPER_FLOW)/reset_tree.tcl $(SHAPER_FLOW)/buffer.tcl))
 $(eval $(call shaper_stage,3_3_place,$(SHAPER)/3_2_repair.odb,$(SHAPER_FLOW)/detail.tcl))
 
 shaper-floorplan: $(SHAPER)/2_3_scan.odb
@@ -149,7 +149,7 @@ shaper-final: $(SHAPER)/6_final.odb
 shaper-gds: $(SHAPER)/6_final.gds
 
 $(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb $(SHAPER_ABSTRACT)/txs_preeq_FF.lib FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/cts_repair.tcl $(SHAPER_FLOW)/global_route.tcl \
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/buffer.tcl $(SHAPER_FLOW)/cts_repair.tcl $(SHAPER_FLOW)/global_route.tcl \
 		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt $(SHAPER_ABSTRACT)/txs_preeq_latency_FF.txt
 
 $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
@@ -207,7 +207,8 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 # passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 2)
+		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
+		constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 2)
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb

@@ -1,23 +1,10 @@
 # clock buffer
 # The buffer takes over the loads, which share one net, and is placed with
-# its center at x y (dbu). Its output net is named like the buffer with _out
-# added, since a net and a cell of one name stop Yosys reading the netlist
-# (sign-off's ir check in run shaper_route_7).
+# its center at x y (dbu).
+source [file join [file dirname [info script]] buffer.tcl]
 proc clock_buffer {name cell x y loads} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set input [[lindex $loads 0] getNet]
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  set inst [place_buffer $name [[ord::get_db] findMaster $cell] $x $y $loads [[lindex $loads 0] getNet]]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
   return $inst
 }
 

@@ -119,18 +119,111 @@ proc corridor_buffers { block } {
       lappend candidates [list $y $x $inst]
     }
   }
-  # shares of the buffers by the corridors' heights, taken in order of y
-  set candidates [lsort -integer -index 0 $candidates]
+  # chains
+  # Buffers in series on one wire go to one corridor, the one that adds the
+  # least vertical wire between the placed cells that the chain joins, and
+  # the row channel takes no more than its share. Shared out one by one in
+  # order of y, the buffers of a wire from the west channel's lower row to
+  # the spine went to the south band and the north band in turn, and the
+  # wire ran between them (u_return/ret_data[11] to u_out, 742 ps short at
+  # placement in the trial of the spine fence).
+  set index [dict create]
+  set position 0
+  foreach entry $candidates {
+    dict set index [lindex $entry 2] $position
+    set parent($position) $position
+    incr position
+  }
+  proc chain_root { parents_name item } {
+    upvar $parents_name parent
+    while { $parent($item) != $item } {
+      set parent($item) $parent($parent($item))
+      set item $parent($item)
+    }
+    return $item
+  }
+  foreach entry $candidates {
+    set inst [lindex $entry 2]
+    set from [dict get $index $inst]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set load [$other getInst]
+        if { $load ne $inst && [dict exists $index $load] } {
+          set parent([chain_root parent $from]) [chain_root parent [dict get $index $load]]
+        }
+      }
+    }
+  }
+  set chains [dict create]
+  foreach entry $candidates {
+    dict lappend chains [chain_root parent [dict get $index [lindex $entry 2]]] $entry
+  }
+
+  # the y of the placed cells and pins that each chain joins
+  set ranges [dict create \
+    south [list [[$block getCoreArea] yMin] $south] \
+    row [list $lower_top $upper_bottom] \
+    north [list $north [[$block getCoreArea] yMax]]]
+  set choices {}
+  dict for {root members} $chains {
+    set ends {}
+    foreach member $members {
+      set inst [lindex $member 2]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if { $cell ne $inst && ![dict exists $index $cell] } {
+            lappend ends [lindex [$other getAvgXY] 2]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend ends [lindex [$bterm getFirstPinLocation] 2]
+        }
+      }
+    }
+    set costs {}
+    dict for {corridor range} $ranges {
+      lassign $range low high
+      set cost 0
+      foreach y $ends {
+        set cost [expr {$cost + ($y < $low ? $low - $y : ($y > $high ? $y - $high : 0))}]
+      }
+      lappend costs [list $cost $corridor]
+    }
+    set costs [lsort -integer -index 0 $costs]
+    set regret [expr {[lindex $costs 1 0] - [lindex $costs 0 0]}]
+    lappend choices [list $regret $members [lmap entry $costs {lindex $entry 1}]]
+  }
+
+  # the row channel's share by the corridors' heights; the bands take the rest
   set count [llength $candidates]
   set band_share [expr {double($band) / (2 * $band + $channel / 2)}]
-  set first_row [expr {int(round($band_share * $count))}]
-  set first_north [expr {$count - int(round($band_share * $count))}]
-  set middle [expr {($first_row + $first_north) / 2}]
+  set row_room [expr {$count - 2 * int(round($band_share * $count))}]
+  set shares [dict create south {} row {} north {}]
+  foreach choice [lsort -integer -decreasing -index 0 $choices] {
+    lassign $choice regret members order
+    foreach corridor $order {
+      if { $corridor ne "row" || [llength [dict get $shares row]] + [llength $members] <= $row_room } {
+        dict set shares $corridor [concat [dict get $shares $corridor] $members]
+        break
+      }
+    }
+  }
+  set row [lsort -integer -index 0 [dict get $shares row]]
+  set row_half [expr {[llength $row] / 2}]
   set groups [list \
-    south [lreverse [lrange $candidates 0 [expr {$first_row - 1}]]] \
-    row_south [lrange $candidates $first_row [expr {$middle - 1}]] \
-    row_north [lreverse [lrange $candidates $middle [expr {$first_north - 1}]]] \
-    north [lrange $candidates $first_north end]]
+    south [lreverse [lsort -integer -index 0 [dict get $shares south]]] \
+    row_south [lrange $row 0 [expr {$row_half - 1}]] \
+    row_north [lreverse [lrange $row $row_half end]] \
+    north [lsort -integer -index 0 [dict get $shares north]]]
+  puts "detail: [llength $candidates] repair buffers over the partitions in [dict size $chains] chains"
   # in each group the buffer nearest the corridor comes first and takes the
   # corridor's edge, so the order in y is kept
   foreach {name group} $groups {

@@ -12,6 +12,7 @@
 # partitions; nearer loads stay on the driver's net.
 # The repair round then legalizes them and routes the split nets again.
 
+source [file join [file dirname [info script]] buffer.tcl]
 set detour_ratio 2.0
 set detour_min [ord::microns_to_dbu 150]
 set detour_step [ord::microns_to_dbu 120]
@@ -290,16 +291,7 @@ foreach plan $detour_plans {
     }
     set buffer_name detour_$detour_index
     incr detour_index
-    set inst [odb::dbInst_create $block $detour_master $buffer_name]
-    set output [odb::dbNet_create $block ${buffer_name}_out]
-    foreach iterm $moving {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {$x - [$detour_master getWidth] / 2}] [expr {$y - [$detour_master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+    set inst [place_buffer $buffer_name $detour_master $x $y $moving $net]
     set moving [list [$inst findITerm A]]
     incr detour_inserted
   }

@@ -66,6 +66,11 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 if { [catch { repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -allow_setup_violations } message] } {
   puts "eco: hold repair stopped: $message"
 }
+source [file join [file dirname [info script]] budget_hold.tcl]
+puts $report "budget hold: $budget_hold_buffers buffers in front of $budget_hold_pins partition pins"
+foreach line $budget_hold_lines {
+  puts $report $line
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -250,6 +250,95 @@ global_placement -density 0.60 -timing_driven -keep_resize_below_overflow 0 -pad
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# the link registers' inverters
+# The flop swap gives each register a scan flop, whose only output is
+# inverted, and an inverter behind it, which stays in the register's module.
+# Global placement keeps the valid and type registers' inverters in the west
+# strip's fence, so the valid net ran from the spine's middle to the strip
+# and back: the worst path of the trial placement shaper_place_15b (-127.2
+# ps estimated) was u_link/link_valid to u_fifo through u_link/_518_ at x 12
+# um. Each inverter now leaves the fence and stands beside its register. The
+# move comes after global placement, which stays as it was: held out of the
+# fence during it, the inverters changed the placement enough that global
+# routing overflowed 29,167 times in the east strip (trial shaper_place_15c).
+set moved_inverters 0
+foreach db_inst $held {
+  if { ![string match u_link/* [$db_inst getName]] } {
+    continue
+  }
+  set inverter NULL
+  foreach iterm [$db_inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set loads [lmap other [[$iterm getNet] getITerms] { expr {$other eq $iterm ? [continue] : $other} }]
+    if { [llength $loads] == 1 && [regexp {^(INV|BUF)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      set inverter [[lindex $loads 0] getInst]
+    }
+  }
+  if { $inverter eq "NULL" } {
+    error "place: no inverter behind [$db_inst getName]"
+  }
+  if { [$inverter getGroup] ne "NULL" } {
+    [$inverter getGroup] removeInst $inverter
+  }
+  lassign [$db_inst getLocation] x y
+  $inverter setLocation [expr {$x + [[$db_inst getMaster] getWidth]}] $y
+  incr moved_inverters
+  puts "place: [$inverter getName] moved beside [$db_inst getName]"
+}
+if { $moved_inverters != 2 } {
+  error "place: expected the inverters of the link's valid and type registers, found $moved_inverters"
+}
+
+# the slot fifo in the spine
+# With the row channel kept free, global placement put 380 of the slot
+# fifo's cells in the west column channel and the north band above it (run
+# shaper_route_13), 70 um from the link's valid register in the spine's
+# middle, and those entries held the worst setup paths (-159.9 ps, and
+# -120.9 ps after a second repair round, run shaper_route_14). Fencing all
+# the top's free logic to the spine for global placement kept them there,
+# but global routing's wire grew from 980,497 to 1,419,186 um, mostly
+# between the spine and the strips, with 29,967 overflows against 174
+# (trial shaper_place_15a). So only the fifo's cells that lie outside the
+# spine are moved across after global placement, as one piece: each keeps
+# its y and its place in the piece, whose far edge comes to the spine's
+# edge, and legalization spreads them.
+set fifo_out {}
+foreach inst [get_cells -hierarchical u_fifo/*] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if { [$db_inst getPlacementStatus] ne "PLACED" || [[$db_inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  set box [$db_inst getBBox]
+  if { [$box xMax] <= $spine_west || [$box xMin] >= $spine_east } {
+    lappend fifo_out $db_inst
+  }
+}
+set inside [ord::microns_to_dbu 1.0]
+set pieces [dict create west {} east {}]
+foreach db_inst $fifo_out {
+  dict lappend pieces [expr {[[$db_inst getBBox] xMax] <= $spine_west ? "west" : "east"}] $db_inst
+}
+dict for {side piece} $pieces {
+  if { [llength $piece] == 0 } {
+    continue
+  }
+  if { $side eq "west" } {
+    # the piece's west edge comes to the spine's west edge
+    set shift [expr {$spine_west + $inside - [tcl::mathfunc::min {*}[lmap db_inst $piece {[$db_inst getBBox] xMin}]]}]
+  } else {
+    set shift [expr {$spine_east - $inside - [tcl::mathfunc::max {*}[lmap db_inst $piece {[$db_inst getBBox] xMax}]]}]
+  }
+  foreach db_inst $piece {
+    lassign [$db_inst getLocation] x y
+    set x [expr {[$core xMin] + ($x + $shift - [$core xMin]) / $site * $site}]
+    $db_inst setLocation $x $y
+  }
+  puts [format "place: %d slot fifo cells moved %.1f um into the spine from the %s" \
+    [llength $piece] [ord::dbu_to_microns [expr {abs($shift)}]] $side]
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -17,6 +17,7 @@ unset_case_analysis [get_ports scan_en]
 repair_tie_fanout -separation 1.0 [get_lib_pins TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 1.0 [get_lib_pins TIEHIx1_ASAP7_75t_R/H]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
