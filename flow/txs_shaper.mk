@@ -208,7 +208,7 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
 		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
-		constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 2)
+		$(SHAPER_FLOW)/clock_split.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 3)
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
@@ -231,6 +231,15 @@ $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
 		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
 	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_2.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
+# third round
+# In run shaper_route_15 the second round took setup from -48.2 to -17.3 ps
+# (2 endpoints) and left slew over the limit on 163 pins; the third reads
+# the second's final report in the same way.
+	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_3
+	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_3.rpt
 	$(SHAPER_ROUTE_ORFS) do-6_report
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc

@@ -50,6 +50,8 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_split.tcl]
+puts $report "clock split: $clock_split_buffers buffers"
 source [file join [file dirname [info script]] detour_buffers.tcl]
 repair_design
 
@@ -107,6 +109,10 @@ foreach bterm [$block getBTerms] {
   if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
     dict set nets [$net getName] $net
   }
+}
+# leaf nets that the clock split took pins from
+foreach net $clock_split_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
