@@ -205,10 +205,11 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 # neighbours, their nets and the clock's port net routed again, and the
 # final report run again. On a copy of run shaper_route_8 the router's
 # passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
+SHAPER_ECO_LATER = 2 3 4
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
 		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
-		$(SHAPER_FLOW)/clock_split.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 3)
+		$(SHAPER_FLOW)/clock_split.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 1 $(SHAPER_ECO_LATER))
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
@@ -220,27 +221,24 @@ $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
 	$(SHAPER_ROUTE_ORFS) do-6_report
-# second round
+# later rounds
 # In the release run of commit ab7bd84 the first round estimated setup at
 # +30.1 ps and sign-off read -159.9 ps on 124 endpoints (u_link/link_valid
 # to u_fifo's entries, through nets that the round had buffered, sized and
 # routed again) and slew over the limit on 491 pins, since the round sees
-# its own new nets only as straight lines. The second round reads the first
-# round's final report, in which those nets are routed and extracted.
-	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
-	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_2.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
-# third round
+# its own new nets only as straight lines. Each later round reads the final
+# report of the round before, in which those nets are routed and extracted.
 # In run shaper_route_15 the second round took setup from -48.2 to -17.3 ps
-# (2 endpoints) and left slew over the limit on 163 pins; the third reads
-# the second's final report in the same way.
-	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_3
-	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_3.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
+# (2 endpoints) and left slew over the limit on 163 pins, and the third
+# placed the clock split's buffers; the fourth buffers the long nets that
+# are still over the slew limit.
+	for round in $(SHAPER_ECO_LATER); do \
+		cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb && \
+		$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+			run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round && \
+		cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_$$round.rpt && \
+		$(SHAPER_ROUTE_ORFS) do-6_report || exit 1; \
+	done
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
 	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef

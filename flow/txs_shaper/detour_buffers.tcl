@@ -37,6 +37,13 @@ set detour_slew 300.0
 # shaper_route_10 gave -36.1 ps.
 set detour_slack 100.0
 set detour_slew_always 450.0
+# Nets whose far loads are over the 320 ps limit are buffered even when
+# their route is no detour: in run shaper_route_15 the repair rounds' own
+# repair_design, which estimates each net as a straight line, left slew over
+# the limit on 163 pins after two rounds, most of them BUFx12f nets of
+# u_out of about 170 um between the north band and the east strip (0.666 ns
+# at u_out/_4489_/A). Such a net gets a buffer every 120 um of its route.
+set detour_limit 320.0
 # BUFx8 in place of BUFx4, which took about 90 ps with 120 um of wire
 set detour_cell BUFx8_ASAP7_75t_R
 
@@ -229,7 +236,8 @@ foreach net [$block getNets] {
       incr length [lindex $edge 1]
     }
   }
-  if {$length / 2 < $detour_min || $length / 2 < $detour_ratio * $span} continue
+  set over_limit [expr {$slew >= $detour_limit}]
+  if {!$over_limit && ($length / 2 < $detour_min || $length / 2 < $detour_ratio * $span)} continue
   set from [detour_nearest $edges $dx $dy]
   set to [detour_nearest $edges [expr {($lx0 + $lx1) / 2}] [expr {($ly0 + $ly1) / 2}]]
   set path [detour_path $edges $from $to]
@@ -238,7 +246,7 @@ foreach net [$block getNets] {
     continue
   }
   set path_length [detour_length $path]
-  if {$path_length < $detour_min || $path_length < $detour_ratio * $span} continue
+  if {!$over_limit && ($path_length < $detour_min || $path_length < $detour_ratio * $span)} continue
   set count [expr {int(ceil(double($path_length) / $detour_step)) - 1}]
   set places {}
   for {set index 1} {$index <= $count} {incr index} {
