@@ -62,8 +62,13 @@ the plan, in which nothing was run.
        ``u_preeq_0`` against a ``u_window`` register. Release run
        (``shaper_route_13``): 528.7 ps and 132.8 ps, late at a tap macro of
        ``u_preeq_7`` against the link registers, which now lead the
-       partitions' mean on purpose. Open for the skew across both levels
-       (runs/shaper_closure.rst, "Sixth round")
+       partitions' mean on purpose. Run ``shaper_route_15``: 129.4 ps
+       after two repair rounds; the tree builder had joined registers of
+       both rows of the west column into one leaf 200 um tall (clock pin
+       slew 111 ps at TT), and the repair rounds' split of that leaf
+       cleared the slew but left 149.6 ps of skew and 52.3 ps of port
+       register skew (limit 50). Open for the skew across both levels and
+       the port register skew (runs/shaper_closure.rst, "Seventh round")
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -202,7 +207,9 @@ the plan, in which nothing was run.
        slot FIFO and the sequencer, whose local nets sent east-west wires
        round the bands; kept out by soft blockages, the release run
        (``shaper_route_13``) ends global routing with 174 and its router
-       with no violation. Open until the overflow is 0
+       with no violation. With the slot FIFO moved into the spine after
+       global placement, run ``shaper_route_15`` ends it with 196 and its
+       repair rounds' router with no violation. Open until the overflow is 0
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -305,7 +312,9 @@ Later change
        detour replaced by straight guides; 174 in the release run
        (``shaper_route_13``), with global placement kept out of the row
        channel beside the partitions (runs/shaper_closure.rst, "Sixth
-       round"). Open until the overflow is 0
+       round"); 196 in run ``shaper_route_15``, no guide over 400 um, with
+       repair buffers sent to a corridor by chain ("Seventh round"). Open
+       until the overflow is 0
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

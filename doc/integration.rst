@@ -346,4 +346,9 @@ port registers against their mean     34.6 ps (limit 50 ps)                 ``sh
 The top's setup misses lie on paths of its own, from ``u_link/link_valid``
 to the slot FIFO's entries; the partitions' ports keep positive slack flat
 at both corners. A second repair round on the routed top (run
-``shaper_route_14``) is recorded in runs/shaper_closure.rst.
+``shaper_route_14``) is recorded in runs/shaper_closure.rst. The later run
+``shaper_route_15``, with the placement and repair rounds that followed
+release 1.0, meets setup (+15.0 ps) and hold (+12.4 ps at FF) at the top
+and flat, but misses the port register skew by 2.3 ps; its figures are in
+the README and runs/shaper_closure.rst, and its databases were not handed
+off as a release.

@@ -184,9 +184,16 @@ beside the partitions by soft blockages, which repair and legalization
 ignore: left free, it put the slot FIFO, the sequencer and the
 configuration registers there (about 2,200 cells, run
 ``shaper_route_12``), whose local nets took the channel's tracks and sent
-the link-to-decoder wires round through the bands. The corridors take them in proportion to their
-heights, with the row channel at half of its own, because it also carries
-the clock's hub and head nets.
+the link-to-decoder wires round through the bands. With the row channel
+kept free it put part of the slot FIFO in the west column channel, so the
+FIFO's cells outside the spine move into it after global placement, and
+so do the inverters that the flop swap put behind the link's valid and type
+registers, which would otherwise stay in the west strip's fence (run
+``shaper_route_15``). The corridors take the repair buffers by chain, each
+chain of buffers on one wire in the corridor that adds the least vertical
+wire between the cells it joins, with the row channel filled to no more
+than half of its own height's share, because it also carries the clock's
+hub and head nets and the reset tree's.
 
 The top's registers at the partitions' ports stand beside the pins that
 they serve: each return capture register whose output reaches one register

@@ -34,3 +34,8 @@ preeq_route_8,txs_preeq,D=2 25896 cells,GDS and sign-off (V4 pads on the tap mac
 preeq_route_9,txs_preeq,D=2 25896 cells,GDS and sign-off in the release run of commit ab7bd84 (M4 covers over the tap macros' whole rails; 8 threads; PASS),32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,shaper_closure.rst
 shaper_route_13,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,GDS and sign-off in the release run of commit ab7bd84 (row channel kept free of logic; link group lead; M8 and M9 at three straps a third; FAIL on stale pending rows; slack and electrical open),30889,4619,,-159.9,-7192.2,32.5,1.6,174 (CUGR M2-M7),0 router markers; DRC clean on judged rules; LVS clean,shaper_closure.rst
 shaper_route_14,txs_shaper,shaper_route_13 routed database,second repair round by hand with the make rule commands of commit 23e6ea9 (12 threads); sign-off OPEN (slack; electrical; record),31305,4666,,-120.9,-2978.9,34.4,13.9,174 (CUGR M2-M7),0 router markers; DRC clean on judged rules; LVS clean,shaper_closure.rst
+shaper_place_15a,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (all free logic fenced to the spine during global placement; failed: overflow),,,,-742.0,-29950.8,,,29967 (CUGR M2-M7),,shaper_closure.rst
+shaper_place_15b,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (slot fifo moved into the spine after global placement; repair buffers to corridors by chain),,,,-127.2,-20864.0,,,180 (CUGR M2-M7),,shaper_closure.rst
+shaper_place_15c,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (15b with the link inverters held out of the west strip during global placement; failed: overflow),,,,-372.3,-52211.0,,,29167 (CUGR M2-M7),,shaper_closure.rst
+shaper_place_15d,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (15b with the link inverters moved beside their registers after global placement; the flow of commit 264289e),,,,-81.9,-1666.6,,,196 (CUGR M2-M7),,shaper_closure.rst
+shaper_route_15,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 264289e (two repair rounds; FAIL: setup -17.3 ps on 2 endpoints; clock pin slew; stale record row) then the third and fourth repair rounds by hand with commits 52066a8 and cd13bf0 (12 threads); sign-off FAIL (port register skew 52.3 ps; stale slack and record rows) and OPEN (slew 79 pins),31233,4653,,15.0,0,37.5,12.4,196 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst

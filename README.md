@@ -13,10 +13,13 @@ partition, `txs_preeq`, each with its own tap store in four
 <img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
 **The design is not signed off.** The partition passes sign-off (SIGNOFF
-PASS). The top does not: its setup at SS and its slew at SS miss, and
-three of the project's own targets (flat setup, skew across both levels,
-the 25 ps port rule) are open. Each miss stands in signoff/pending with
-its figure and cause.
+PASS). The top's latest run, `shaper_route_15`, meets setup and hold at
+every corner and passes DRC, LVS, routing and the drops, but fails the port
+register skew by 2.3 ps and leaves slew over the limit on 79 pins at SS;
+of the project's own targets, flat timing now passes, and the skew across
+both levels, two groups of the 25 ps port rule and the global-route
+overflow are open. Each miss stands in signoff/pending with its figure and
+cause.
 
 ## Release 1.0
 
@@ -36,13 +39,24 @@ runs/shaper_closure.rst ("Sixth round", "Release run") the record.
 The clone lay outside the project's folder, so neither run had a lock to
 compare; `signoff lock` in the project's folder gives LOCK PASS.
 
-After the release, a second repair round on the routed database went into
-the flow (commits 8231d6e and 23e6ea9). Run `shaper_route_14` applied it
-by hand to the release run's routed top, with the same script and thread
-count. Its sign-off gives SIGNOFF OPEN (26 checks passed; open: slack,
-electrical, and record, since runs/signoff.csv keeps the release run's
-figures), and its figures stand beside the release run's below. No
-clean-checkout run of those commits has been made.
+After the release the top's placement was reworked (commit 264289e: the
+slot FIFO and the link registers' inverters moved into the spine after
+global placement, repair buffers sent to a corridor by chain, a reset tree
+along the channels, and stages against the partition budget's hold
+minimum), and the repair rounds on the routed database grew to four, with a
+split of clock leaves that spread too far and buffers along the route of
+every net over the slew limit (commits 52066a8 and cd13bf0). Run
+`shaper_route_15` is `make signoff` on a clean clone of commit 264289e
+(two repair rounds), followed by the third and fourth rounds applied by
+hand with the make rule's commands of those commits, and a sign-off and the
+own checks on the result; its figures stand beside the release run's
+below, and runs/signoff.csv now holds them. No clean-checkout run of
+commit cd13bf0 has been made. The partition, unchanged, signed off again in
+that run with the lock compared: SIGNOFF PASS, 28 checks passed.
+
+| level | verdict of `shaper_route_15` after four rounds |
+|---|---|
+| `txs_shaper` | SIGNOFF FAIL, 26 checks passed; failed: clocks (port register skew 52.3 ps, limit 50), and slack and record only on pending rows that the run no longer needed (removed since); open: electrical |
 
 ## Targets and results
 
@@ -51,28 +65,28 @@ derate, and the macros' power is the specification's 1.0 mW each, so those
 slacks, the power and the drops are estimates. The top's own figures time
 each partition by its Liberty view; flat timing reads both netlists.
 
-| target | limit | release run (`preeq_route_9`, `shaper_route_13`) | `shaper_route_14` |
+| target | limit | release run (`preeq_route_9`, `shaper_route_13`) | `shaper_route_15`, four repair rounds |
 |---|---|---|---|
 | throughput | 32 symbols a cycle | 32.00 (bench `workload`) | |
 | latency, labels to samples | at most 12, constant | 10 for every word | |
 | partition output to scale | at most 8 cycles | 4 (`make power-loop`) | |
 | partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,739 placed and routed | |
-| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,889 placed and routed (macros, taps and fill aside) | 31,305 placed and routed |
+| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,889 placed and routed (macros, taps and fill aside) | 31,233 placed and routed |
 | partition setup at SS, hold at FF | 0 | +20.4 ps, +4.5 ps (SIGNOFF PASS) | |
 | partition clock, pin to mean register | 150 to 210 ps | 170.6 ps SS, 125.2 ps TT, 99.8 ps FF (views) | |
 | partition IR drop | 0.8% | 0.436% VDD, 0.454% VSS | |
 | partition DRC, router, LVS | 0 | 0, 0, clean | |
-| top setup at SS, hold at FF | 0 | -159.9 ps (124 endpoints, `u_link/link_valid` to `u_fifo`'s entries), +1.6 ps | -120.9 ps (43 endpoints, the same paths), +13.9 ps |
-| top slew at SS | 320 ps | 491 pins over (worst `u_reset/_08_/A`, 0.945 ns); capacitance passes | 263 pins over (worst `u_reset/_08_/A`, 0.979 ns) |
-| top global-route overflow | 0 | 174 | |
-| top routing, DRC, LVS | 0 | 0 router markers; deck clean on its judged rules; LVS clean | 0 router markers; deck clean; LVS clean |
-| top IR drop | 2.2% | 1.1227% VDD, 1.2054% VSS | 1.1227% VDD, 1.2056% VSS |
-| IR drop, both levels added | 3% | 1.559% VDD, 1.659% VSS (`make ir-sum`) | |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 527.2 ps, 133.7 ps |
-| top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps; the spine and the north half of the east strip -17.2 and -19.2 ps, outside the target (SS, placement estimate) | |
-| flat timing | 0 | func setup -159.9 ps at SS; func FF and mode shift pass (`make flat-timing`) | func setup -120.9 ps at SS; func FF and mode shift pass |
-| partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF (runs/port_slack_SS.rst, _FF.rst) | the same 3 groups at SS (`rst_n` 199.3 and 195.3 ps, `eq_clip` 66.2 ps) and 3 hold groups at FF |
+| top setup at SS, hold at FF | 0 | -159.9 ps (124 endpoints, `u_link/link_valid` to `u_fifo`'s entries), +1.6 ps | +15.0 ps, +12.4 ps |
+| top slew at SS | 320 ps | 491 pins over (worst `u_reset/_08_/A`, 0.945 ns); capacitance passes | 79 pins over (worst `u_out/_3840_/A`, 0.537 ns); capacitance passes |
+| top global-route overflow | 0 | 174 | 196 |
+| top routing, DRC, LVS | 0 | 0 router markers; deck clean on its judged rules; LVS clean | 0 router markers; DRC pass; LVS pass |
+| top IR drop | 2.2% | 1.1227% VDD, 1.2054% VSS | 1.123% VDD, 1.207% VSS |
+| IR drop, both levels added | 3% | 1.559% VDD, 1.659% VSS (`make ir-sum`) | 1.559% VDD, 1.661% VSS |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | 52.3 ps (fails, `u_sequencer/fmt_req_valid`), passes |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 535.9 ps, 149.6 ps (129.4 ps after two rounds, before the clock split) |
+| top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps; the spine and the north half of the east strip -17.2 and -19.2 ps, outside the target (SS, placement estimate) | -30.9 ps (link registers, lead on purpose) to +6.3 ps; every other group within the target, the spine -13.2 ps (SS, at the tree, before routing) |
+| flat timing | 0 | func setup -159.9 ps at SS; func FF and mode shift pass (`make flat-timing`) | func and shift pass at SS and FF |
+| partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF | passes at FF; fails at SS on `eq_clip` of `u_preeq_0` (117.1 ps) and `tap_write` of `u_preeq_3` (71.2 ps); the tables in runs/ are this run's |
 | SLVT share | at most 28% | 6.75% whole design; 7.22% partition, 2.77% top | |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | |
 | power at SS, workload | estimate | 242.2 mW, 26.49 mW in each partition | |
@@ -89,42 +103,41 @@ review table (doc/design_review.rst), the RTL and its freeze (no change
 since commit 5100633), the self-checking bench with its reference model,
 coverage (100% of lines and branches at both levels), the partition from
 RTL to GDS with sign-off passed on the second budget, the top's clock tree
-built by script, the top's routing and LVS, the top's DRC on the deck's
-judged rules, the drops of both levels, the hand-off views of both levels
-(`make handoff`), and the own checks of the targets that sign-off does not
-judge, each with a bad case that fails. The closure rounds, their runs and
-figures are in runs/shaper_closure.rst.
+built by script, the top's routing, DRC and LVS, the drops of both levels,
+the hand-off views of both levels (`make handoff`), and the own checks of
+the targets that sign-off does not judge, each with a bad case that fails.
+In `shaper_route_15` the top's setup and hold and flat timing are met at
+every corner. The closure rounds, their runs and figures are in
+runs/shaper_closure.rst.
 
-Open, each with its row in signoff/pending:
+Open, each with its row in signoff/pending (figures of `shaper_route_15`):
 
-- the top's setup at SS and slew at SS: east-west nets of the top cross
-  the partition rows only in the row channel and the bands. Global
-  placement kept out of the row channel now puts part of the slot FIFO in
-  the west column channel, and paths from `u_link/link_valid` to its
-  entries miss. Attempts: repair margins and detour buffers
-  (`shaper_route_10` to `_12`), the row channel kept free with the link
-  registers clocked ahead (`shaper_route_13`), a second repair round
-  (`shaper_route_14`). The fix at the cause, `u_fifo` kept in the spine at
-  placement, needs the top placed and routed again and is not made. The
-  worst slew is the reset tree's buffer towards the far partitions;
-- flat setup at SS, on the same paths;
-- skew across both levels, late at a tap macro of `u_preeq_7` against the
-  link registers;
-- the 25 ps rule at SS on `rst_n` of `u_preeq_0` and `u_preeq_3` and
-  `eq_clip` of `u_preeq_0`, and on hold at FF on `tap_read` and
-  `tap_write` of `u_preeq_2` and `u_preeq_6`;
-- global-route overflow of 174 left to the detailed router.
+- the top's port register skew, 52.3 ps against 50 ps on
+  `u_sequencer/fmt_req_valid`: the repair rounds' clock split, which
+  cleared a 200 um tall leaf's clock pin slew, put two buffers on the west
+  group's parent net and left that register alone on the old leaf. The
+  cause is in the tree, whose sink clustering joined registers of both
+  partition rows into one leaf;
+- slew at SS on 79 pins, mostly `u_out`'s nets between the north and south
+  bands and the east strip, which the repair rounds estimate as straight
+  lines; 42 of them were left unbuffered for their setup slack;
+- skew across both levels, 149.6 ps (129.4 ps before the clock split),
+  late on the west column's split leaves;
+- the 25 ps rule at SS on `eq_clip` of `u_preeq_0` (117.1 ps) and on
+  `tap_write` of `u_preeq_3` (71.2 ps), where the budget hold added six
+  stages on a measure that reads that pin about 120 ps early;
+- global-route overflow of 196 left to the detailed router.
 
 Open without a pending row, since no check fails on them:
 
-- the top's register groups against the partitions' register mean: the
-  spine and the north half of the east strip stand 17.2 and 19.2 ps ahead
-  (target 15 ps), and the link registers 35.7 ps ahead on purpose;
 - mutants: `in_rst_n` stuck at 1, `in_tap_read` stuck at 1 and an
   inverted `scan_en` at a stripe's clock gate survive the draws; the
   partition bench run that kills three of them rests on behaviour that the
   interface does not define (tests/plan.rst, "Open items"). Both levels'
-  mutant checks pass their bars.
+  mutant checks pass their bars;
+- the flow of commit cd13bf0 (the clock split and the slew buffers in every
+  repair round, four rounds) has had no clean-checkout run; its third and
+  fourth rounds ran by hand on the two-round database of commit 264289e.
 
 Weaknesses found in the review before release:
 
@@ -138,7 +151,14 @@ Weaknesses found in the review before release:
   the round's own sizing;
 - the drops assume bumps on a 50 um grid centred on the block; the chip's
   bump grid must match it, or the drop is judged again;
-- the top's views time mode func only.
+- the top's views time mode func only;
+- the budget hold sizes its stages from an arrival measured at the top
+  against the partition view's latency, which read 33 to 41 ps early on
+  four partitions and about 120 ps early on `u_preeq_3`'s `tap_write`, so
+  it adds stages that the rule does not need and can push a port's setup
+  past the rule (found in `shaper_route_15`);
+- the clock split cuts a leaf without balancing the tree again, so it
+  trades clock pin slew for skew.
 
 ## Use
 
@@ -153,7 +173,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 | `make handoff` | GDS, LEF, netlist, SPEF and SDC of both levels in build/handoff/, with Liberty at SS, TT and FF and the SDC of each mode |
 | `make preeq-gds`, `make shaper-gds` | one level to GDS |
 | `make preeq-views`, `make shaper-views` | a level's LEF and Liberty at SS, TT and FF, one corner a session |
-| `make shaper-fill`, `make shaper-final` | the routed top with fill and its first final report; then the two repair rounds on the routed database and the final report again |
+| `make shaper-fill`, `make shaper-final` | the routed top with fill and its first final report; then the four repair rounds on the routed database, each followed by the final report |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make checks-sim` | scan shift through every chain, the four-state run, the power loop, with their bad cases |
 | `make slvt-share channel-widths ir-sum` | SLVT share, channel widths, the drops of both levels added |
@@ -167,7 +187,9 @@ on the placed partition and on the top's synthesized netlist. It passed on a cle
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes. A clean `make
-signoff` takes about 2 h 40 min on 15 cores.
+signoff` takes about 3 h 30 min on 15 cores (an estimate: the release
+run took 2 h 40 min from an empty build with one repair round, and each
+further round takes about 25 minutes).
 
 ## Layout
 
