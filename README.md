@@ -28,8 +28,9 @@ Release 1.0 is commit 3cb25bd. Its figures come from the release run:
 folder, whose flow equals 3cb25bd's but for the views' script
 (flow/abstract.tcl), and `make handoff` in the same build at commit
 3cb25bd. The partition is run `preeq_route_9`, the top `shaper_route_13`;
-runs/signoff.csv holds the figures both sign-off runs recorded, and
-runs/shaper_closure.rst ("Sixth round", "Release run") the record.
+runs/signoff.csv held the figures both sign-off runs recorded until run
+`shaper_route_15` replaced them, and runs/shaper_closure.rst ("Sixth
+round", "Release run") holds the record.
 
 | level | verdict of the release run |
 |---|---|
