@@ -19,7 +19,8 @@ set clock_split_buffers 0
 
 proc clock_split_sink { iterm } {
   set master [[$iterm getInst] getMaster]
-  return [expr {[$iterm isInputSignal] && ([$master isSequential] || [string match ICG* [$master getName]])}]
+  return [expr {[$iterm isInputSignal] && [$master getType] ne "BLOCK"
+                && ([$master isSequential] || [string match ICG* [$master getName]])}]
 }
 
 proc clock_split_pins { net } {
@@ -119,4 +120,37 @@ foreach net [[ord::get_db_block] getNets] {
   }
   clock_split_net $net $driver
 }
-puts "clock split: $clock_split_buffers buffers"
+
+# a register left alone on a leaf
+# In run shaper_route_15 the split left u_sequencer/fmt_req_valid alone on
+# the west leaf's old buffer, 63 ps after the buffer's input, and sign-off
+# read 52.3 ps of port register skew (limit 50). A register that is the only
+# one on a buffered leaf, beside the tree builder's dummy loads at most,
+# moves to the leaf buffer's input net, which reaches it one buffer earlier.
+set clock_split_lone 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  set others 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] && ![clock_split_sink $iterm] && ![string match clkload* [[$iterm getInst] getName]] } {
+      incr others
+    }
+  }
+  set pins [clock_split_pins $net]
+  if { $driver eq "NULL" || $others || [llength $pins] != 1 || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  set iterm [lindex $pins 0 2]
+  $iterm disconnect
+  $iterm connect $input
+  lappend clock_split_nets $net $input
+  incr clock_split_lone
+  puts "clock split: [[$iterm getInst] getName] moved from [$net getName] to [$input getName]"
+}
+puts "clock split: $clock_split_buffers buffers, $clock_split_lone lone registers moved up"
