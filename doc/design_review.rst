@@ -67,8 +67,11 @@ the plan, in which nothing was run.
        both rows of the west column into one leaf 200 um tall (clock pin
        slew 111 ps at TT), and the repair rounds' split of that leaf
        cleared the slew but left 149.6 ps of skew and 52.3 ps of port
-       register skew (limit 50). Open for the skew across both levels and
-       the port register skew (runs/shaper_closure.rst, "Seventh round")
+       register skew (limit 50); a fifth round moved the register left
+       alone to the leaf buffer's input, which cleared the port register
+       skew but left 166.7 ps of clock pin slew on it and 188.0 ps of skew.
+       Open for the skew across both levels and that pin's slew
+       (runs/shaper_closure.rst, "Seventh round")
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.

@@ -348,7 +348,7 @@ to the slot FIFO's entries; the partitions' ports keep positive slack flat
 at both corners. A second repair round on the routed top (run
 ``shaper_route_14``) is recorded in runs/shaper_closure.rst. The later run
 ``shaper_route_15``, with the placement and repair rounds that followed
-release 1.0, meets setup (+15.0 ps) and hold (+12.4 ps at FF) at the top
-and flat, but misses the port register skew by 2.3 ps; its figures are in
-the README and runs/shaper_closure.rst, and its databases were not handed
-off as a release.
+release 1.0, meets setup (+1.4 ps) and hold (+7.4 ps at FF) at the top
+and flat, and leaves the clock pin slew of one register and slew on 60
+pins open; its figures are in the README and runs/shaper_closure.rst, and
+its databases were not handed off as a release.

@@ -38,4 +38,4 @@ shaper_place_15a,txs_shaper,21183 cells and 8 routed partition views of preeq_ro
 shaper_place_15b,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (slot fifo moved into the spine after global placement; repair buffers to corridors by chain),,,,-127.2,-20864.0,,,180 (CUGR M2-M7),,shaper_closure.rst
 shaper_place_15c,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (15b with the link inverters held out of the west strip during global placement; failed: overflow),,,,-372.3,-52211.0,,,29167 (CUGR M2-M7),,shaper_closure.rst
 shaper_place_15d,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (15b with the link inverters moved beside their registers after global placement; the flow of commit 264289e),,,,-81.9,-1666.6,,,196 (CUGR M2-M7),,shaper_closure.rst
-shaper_route_15,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 264289e (two repair rounds; FAIL: setup -17.3 ps on 2 endpoints; clock pin slew; stale record row) then the third and fourth repair rounds by hand with commits 52066a8 and cd13bf0 (12 threads); sign-off FAIL (port register skew 52.3 ps; stale slack and record rows) and OPEN (slew 79 pins),31233,4653,,15.0,0,37.5,12.4,196 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_route_15,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 264289e (two repair rounds; FAIL: setup -17.3 ps on 2 endpoints; clock pin slew; stale record row) then the third to fifth repair rounds by hand with commits 52066a8; cd13bf0 and ffe611c (12 threads); sign-off OPEN after five rounds (clock pin slew of one register; slew 60 pins),31277,4659,,1.4,0,37.4,7.4,196 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst

@@ -14,8 +14,9 @@ partition, `txs_preeq`, each with its own tap store in four
 
 **The design is not signed off.** The partition passes sign-off (SIGNOFF
 PASS). The top's latest run, `shaper_route_15`, meets setup and hold at
-every corner and passes DRC, LVS, routing and the drops, but fails the port
-register skew by 2.3 ps and leaves slew over the limit on 79 pins at SS;
+every corner and passes DRC, LVS, routing and the drops: SIGNOFF OPEN,
+with the clock pin slew of one register (166.7 ps, limit 60) and slew over
+the limit on 60 pins at SS open;
 of the project's own targets, flat timing now passes, and the skew across
 both levels, two groups of the 25 ps port rule and the global-route
 overflow are open. Each miss stands in signoff/pending with its figure and
@@ -45,19 +46,20 @@ slot FIFO and the link registers' inverters moved into the spine after
 global placement, repair buffers sent to a corridor by chain, a reset tree
 along the channels, and stages against the partition budget's hold
 minimum), and the repair rounds on the routed database grew to four, with a
-split of clock leaves that spread too far and buffers along the route of
-every net over the slew limit (commits 52066a8 and cd13bf0). Run
+split of clock leaves that spread too far, buffers along the route of every
+net over the slew limit, and a register left alone on a leaf moved up a
+level (commits 52066a8, cd13bf0 and ffe611c). Run
 `shaper_route_15` is `make signoff` on a clean clone of commit 264289e
-(two repair rounds), followed by the third and fourth rounds applied by
-hand with the make rule's commands of those commits, and a sign-off and the
-own checks on the result; its figures stand beside the release run's
-below, and runs/signoff.csv now holds them. No clean-checkout run of
-commit cd13bf0 has been made. The partition, unchanged, signed off again in
+(two repair rounds), followed by a third, fourth and fifth round applied
+by hand with the make rule's commands of those commits, each a sign-off and
+the own checks on the result; the fifth round's figures stand beside the
+release run's below, and runs/signoff.csv holds them. No clean-checkout
+run of commit ffe611c has been made. The partition, unchanged, signed off again in
 that run with the lock compared: SIGNOFF PASS, 28 checks passed.
 
-| level | verdict of `shaper_route_15` after four rounds |
+| level | verdict of `shaper_route_15` after five rounds |
 |---|---|
-| `txs_shaper` | SIGNOFF FAIL, 26 checks passed; failed: clocks (port register skew 52.3 ps, limit 50), and slack and record only on pending rows that the run no longer needed (removed since); open: electrical |
+| `txs_shaper` | SIGNOFF OPEN, 27 checks passed; open: clocks (clock pin slew at TT 166.7 ps on `u_sequencer/fmt_req_valid`, limit 60), electrical (slew on 60 pins at SS); record not applicable (figures written) |
 
 ## Targets and results
 
@@ -66,28 +68,28 @@ derate, and the macros' power is the specification's 1.0 mW each, so those
 slacks, the power and the drops are estimates. The top's own figures time
 each partition by its Liberty view; flat timing reads both netlists.
 
-| target | limit | release run (`preeq_route_9`, `shaper_route_13`) | `shaper_route_15`, four repair rounds |
+| target | limit | release run (`preeq_route_9`, `shaper_route_13`) | `shaper_route_15`, five repair rounds |
 |---|---|---|---|
 | throughput | 32 symbols a cycle | 32.00 (bench `workload`) | |
 | latency, labels to samples | at most 12, constant | 10 for every word | |
 | partition output to scale | at most 8 cycles | 4 (`make power-loop`) | |
 | partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,739 placed and routed | |
-| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,889 placed and routed (macros, taps and fill aside) | 31,233 placed and routed |
+| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,889 placed and routed (macros, taps and fill aside) | 31,277 placed and routed |
 | partition setup at SS, hold at FF | 0 | +20.4 ps, +4.5 ps (SIGNOFF PASS) | |
 | partition clock, pin to mean register | 150 to 210 ps | 170.6 ps SS, 125.2 ps TT, 99.8 ps FF (views) | |
 | partition IR drop | 0.8% | 0.436% VDD, 0.454% VSS | |
 | partition DRC, router, LVS | 0 | 0, 0, clean | |
-| top setup at SS, hold at FF | 0 | -159.9 ps (124 endpoints, `u_link/link_valid` to `u_fifo`'s entries), +1.6 ps | +15.0 ps, +12.4 ps |
-| top slew at SS | 320 ps | 491 pins over (worst `u_reset/_08_/A`, 0.945 ns); capacitance passes | 79 pins over (worst `u_out/_3840_/A`, 0.537 ns); capacitance passes |
+| top setup at SS, hold at FF | 0 | -159.9 ps (124 endpoints, `u_link/link_valid` to `u_fifo`'s entries), +1.6 ps | +1.4 ps, +7.4 ps (after four rounds +15.0 ps, +12.4 ps) |
+| top slew at SS | 320 ps | 491 pins over (worst `u_reset/_08_/A`, 0.945 ns); capacitance passes | 60 pins over (worst `u_return/_1570_/A`, 0.497 ns); capacitance passes |
 | top global-route overflow | 0 | 174 | 196 |
 | top routing, DRC, LVS | 0 | 0 router markers; deck clean on its judged rules; LVS clean | 0 router markers; DRC pass; LVS pass |
 | top IR drop | 2.2% | 1.1227% VDD, 1.2054% VSS | 1.123% VDD, 1.207% VSS |
 | IR drop, both levels added | 3% | 1.559% VDD, 1.659% VSS (`make ir-sum`) | 1.559% VDD, 1.661% VSS |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | 52.3 ps (fails, `u_sequencer/fmt_req_valid`), passes |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 535.9 ps, 149.6 ps (129.4 ps after two rounds, before the clock split) |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | passes (52.3 ps after four rounds); 166.7 ps on `u_sequencer/fmt_req_valid`, one pin |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 563.0 ps, 188.0 ps (129.4 ps after two rounds, before the clock split) |
 | top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps; the spine and the north half of the east strip -17.2 and -19.2 ps, outside the target (SS, placement estimate) | -30.9 ps (link registers, lead on purpose) to +6.3 ps; every other group within the target, the spine -13.2 ps (SS, at the tree, before routing) |
 | flat timing | 0 | func setup -159.9 ps at SS; func FF and mode shift pass (`make flat-timing`) | func and shift pass at SS and FF |
-| partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF | passes at FF; fails at SS on `eq_clip` of `u_preeq_0` (117.1 ps) and `tap_write` of `u_preeq_3` (71.2 ps); the tables in runs/ are this run's |
+| partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF | passes at FF; fails at SS on `eq_clip` of `u_preeq_0` (116.1 ps) and `tap_write` of `u_preeq_3` (71.2 ps); the tables in runs/ are this run's |
 | SLVT share | at most 28% | 6.75% whole design; 7.22% partition, 2.77% top | |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | |
 | power at SS, workload | estimate | 242.2 mW, 26.49 mW in each partition | |
@@ -113,17 +115,19 @@ runs/shaper_closure.rst.
 
 Open, each with its row in signoff/pending (figures of `shaper_route_15`):
 
-- the top's port register skew, 52.3 ps against 50 ps on
-  `u_sequencer/fmt_req_valid`: the repair rounds' clock split, which
-  cleared a 200 um tall leaf's clock pin slew, put two buffers on the west
-  group's parent net and left that register alone on the old leaf. The
-  cause is in the tree, whose sink clustering joined registers of both
-  partition rows into one leaf;
-- slew at SS on 79 pins, mostly `u_out`'s nets between the north and south
+- the top's clock pin slew on one register, `u_sequencer/fmt_req_valid`
+  (166.7 ps at TT, limit 60): the repair rounds' clock split, which
+  cleared a 200 um tall leaf's clock pin slew, left that register alone on
+  the old leaf (port register skew 52.3 ps, limit 50), and the fifth round
+  moved it to the leaf buffer's long input net. The cause is in the tree,
+  whose sink clustering joined registers of both partition rows into one
+  leaf;
+- slew at SS on 60 pins, mostly `u_return`'s and `u_out`'s nets between the
   bands and the east strip, which the repair rounds estimate as straight
-  lines; 42 of them were left unbuffered for their setup slack;
-- skew across both levels, 149.6 ps (129.4 ps before the clock split),
-  late on the west column's split leaves;
+  lines; some were left unbuffered for their setup slack;
+- skew across both levels, 188.0 ps (129.4 ps before the clock split),
+  late on the west column's split leaves and early on the register moved
+  up in the spine;
 - the 25 ps rule at SS on `eq_clip` of `u_preeq_0` (117.1 ps) and on
   `tap_write` of `u_preeq_3` (71.2 ps), where the budget hold added six
   stages on a measure that reads that pin about 120 ps early;
@@ -136,9 +140,10 @@ Open without a pending row, since no check fails on them:
   partition bench run that kills three of them rests on behaviour that the
   interface does not define (tests/plan.rst, "Open items"). Both levels'
   mutant checks pass their bars;
-- the flow of commit cd13bf0 (the clock split and the slew buffers in every
-  repair round, four rounds) has had no clean-checkout run; its third and
-  fourth rounds ran by hand on the two-round database of commit 264289e.
+- the flow of commit ffe611c (the clock split, the lone-register step and
+  the slew buffers in every repair round, four rounds) has had no
+  clean-checkout run; `shaper_route_15`'s third to fifth rounds ran by hand
+  on the two-round database of commit 264289e.
 
 Weaknesses found in the review before release:
 
