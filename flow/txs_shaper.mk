@@ -149,7 +149,7 @@ shaper-final: $(SHAPER)/6_final.odb
 shaper-gds: $(SHAPER)/6_final.gds
 
 $(SHAPER)/4_cts.inputs: $(SHAPER)/3_3_place.odb $(SHAPER_ABSTRACT)/txs_preeq_FF.lib FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/buffer.tcl $(SHAPER_FLOW)/cts_repair.tcl $(SHAPER_FLOW)/global_route.tcl \
+	@$(SHAPER_STAMP) $@ $< $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/cts_setup.tcl $(SHAPER_FLOW)/clock_tree.tcl $(SHAPER_FLOW)/buffer.tcl $(SHAPER_FLOW)/cts_repair.tcl $(SHAPER_FLOW)/clock_split.tcl $(SHAPER_FLOW)/global_route.tcl \
 		$(SHAPER_ABSTRACT)/txs_preeq_latency_SS.txt $(SHAPER_ABSTRACT)/txs_preeq_latency_FF.txt
 
 $(SHAPER)/4_cts.odb: $(SHAPER)/4_cts.inputs
@@ -209,7 +209,7 @@ SHAPER_ECO_LATER = 2 3 4
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
 		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
-		$(SHAPER_FLOW)/clock_split.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 1 $(SHAPER_ECO_LATER))
+		$(SHAPER_FLOW)/clock_split.tcl $(SHAPER_FLOW)/clock_balance.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 1 $(SHAPER_ECO_LATER))
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
@@ -217,6 +217,7 @@ $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_0_fill.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
 	@mkdir -p $(SHAPER)/reports
 	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER_ORFS_REPORTS)/6_eco.rpt
+	TXS_ECO_ROUND=1 TXS_ECO_LAST=$(lastword 1 $(SHAPER_ECO_LATER)) \
 	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
 		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
@@ -231,9 +232,12 @@ $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 # In run shaper_route_15 the second round took setup from -48.2 to -17.3 ps
 # (2 endpoints) and left slew over the limit on 163 pins, and the third
 # placed the clock split's buffers; the fourth buffers the long nets that
-# are still over the slew limit.
+# are still over the slew limit. Every round but the last also balances the
+# clock tree on the extracted parasitics of the round before
+# (clock_balance.tcl).
 	for round in $(SHAPER_ECO_LATER); do \
 		cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb && \
+		TXS_ECO_ROUND=$$round TXS_ECO_LAST=$(lastword 1 $(SHAPER_ECO_LATER)) \
 		$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
 			run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round && \
 		cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_$$round.rpt && \

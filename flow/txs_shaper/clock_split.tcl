@@ -8,14 +8,31 @@
 # pins spread over more than clock_split_span in x or y is cut at the widest
 # gap between its pins along the longer side, and the part away from the
 # leaf buffer gets a buffer of the same cell at the centre of its pins, fed
-# from the leaf buffer's own input net, so that both parts keep the same
-# number of stages. The parts are cut again until each fits. The leaf nets
-# that lose pins are listed in clock_split_nets for routing again.
+# from the input net of the nearest leaf buffer of the same tree, so that
+# both parts keep the same number of stages; fed from its own leaf buffer's
+# input net, as first written, a part 130 um away from it came 56 ps after
+# the group's mean on the tree stage's estimate, and the other leaves on
+# that net up to 34 ps after it, from the longer net. The parts are cut again until each fits. The leaf buffer
+# then moves to the centre of the pins that it keeps, when that lies more
+# than clock_split_move from it: in run shaper_route_15 a split left
+# u_sequencer/fmt_req_valid alone at the far end of the old leaf, 63 ps
+# after the buffer's input (port register skew 52.3 ps, limit 50), and
+# moving that register up to the buffer's input net, as the fifth round did,
+# broke the clock pin slew limit (166.7 ps at TT) on that long net. The leaf
+# nets that lose pins, and the input nets of moved buffers, are listed in
+# ::clock_split_nets for routing again.
+#
+# The tree stage (cts_repair.tcl) splits the builder's leaves before global
+# routing, and each repair round (eco.tcl) splits what its own changes
+# spread again; both call clock_split_run. Hook scripts are sourced inside
+# a procedure, so the shared settings are global.
 
 source [file join [file dirname [info script]] buffer.tcl]
-set clock_split_span [ord::microns_to_dbu 60]
-set clock_split_nets {}
-set clock_split_buffers 0
+set ::clock_split_span [ord::microns_to_dbu 50]
+set ::clock_split_move [ord::microns_to_dbu 10]
+set ::clock_split_nets {}
+set ::clock_split_buffers 0
+set ::clock_split_moved 0
 
 proc clock_split_sink { iterm } {
   set master [[$iterm getInst] getMaster]
@@ -81,76 +98,116 @@ proc clock_split_net { net buffer } {
   while { [$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_${index}_out] ne "NULL" } {
     incr index
   }
-  set input [[$buffer findITerm A] getNet]
+  # the feed: the input net of the leaf buffer of the same tree nearest the
+  # part's centre, this leaf's own or another's, all at the same depth
+  set feeder $buffer
+  lassign [[$buffer findITerm A] getAvgXY] found feed_x feed_y
+  set feed_distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+  set root [clock_split_root $buffer]
+  foreach other $::clock_split_leaf_buffers {
+    if { $other eq $buffer || [clock_split_root $other] ne $root } {
+      continue
+    }
+    lassign [[$other findITerm A] getAvgXY] found other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if { $distance < $feed_distance } {
+      set feeder $other
+      set feed_distance $distance
+    }
+  }
+  set input [[$feeder findITerm A] getNet]
   set new [place_buffer clock_split_$index [$buffer getMaster] $x $y [lmap pin $moving {lindex $pin 2}] $input]
   set new_net [[$new findITerm Y] getNet]
   $new_net setSigType CLOCK
+  lappend ::clock_split_leaf_buffers $new
   incr ::clock_split_buffers
-  lappend ::clock_split_nets $net
-  puts [format "clock split: %s, %d pins over %.1f by %.1f um; %d moved to %s at (%.1f, %.1f)" \
+  lappend ::clock_split_nets $net $input
+  puts [format "clock split: %s, %d pins over %.1f by %.1f um; %d moved to %s at (%.1f, %.1f), fed from the input of %s %.1f um away" \
     [$net getName] [llength $pins] [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] \
-    [llength $moving] [$new getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [llength $moving] [$new getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [$feeder getName] [ord::dbu_to_microns $feed_distance]]
   clock_split_net $net $buffer
   clock_split_net $new_net $new
 }
 
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
+# the tree above a leaf buffer, named by the first driver that is neither
+# the tree builder's buffer nor one of these scripts': a tap, a tap's delay
+# buffer or a clock gate
+proc clock_split_root { inst } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return ""
     }
-  }
-  if { $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-    continue
-  }
-  # leaves only: every load a register, a clock gate or one of the tree
-  # builder's dummy loads (clkload*, which stay on the leaf buffer's net)
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![clock_split_sink $iterm] && ![string match clkload* [[$iterm getInst] getName]] } {
-      set leaf 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
     }
+    if { $driver eq "NULL" } {
+      return [$net getName]
+    }
+    set name [$driver getName]
+    if { ![string match clkbuf_* $name] && ![string match clock_split_* $name] && ![string match clock_balance_* $name] } {
+      return $name
+    }
+    set inst $driver
   }
-  if { !$leaf } {
-    continue
-  }
-  clock_split_net $net $driver
+  return ""
 }
 
-# a register left alone on a leaf
-# In run shaper_route_15 the split left u_sequencer/fmt_req_valid alone on
-# the west leaf's old buffer, 63 ps after the buffer's input, and sign-off
-# read 52.3 ps of port register skew (limit 50). A register that is the only
-# one on a buffered leaf, beside the tree builder's dummy loads at most,
-# moves to the leaf buffer's input net, which reaches it one buffer earlier.
-set clock_split_lone 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
+# a leaf buffer to the centre of the pins that it kept
+proc clock_split_centre { net buffer } {
+  set pins [clock_split_pins $net]
+  if { [llength $pins] == 0 } {
+    return
   }
-  set driver NULL
-  set others 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } elseif { [$iterm isInputSignal] && ![clock_split_sink $iterm] && ![string match clkload* [[$iterm getInst] getName]] } {
-      incr others
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+  if { abs($x - $buffer_x) + abs($y - $buffer_y) <= $::clock_split_move } {
+    return
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_split_nets [[$buffer findITerm A] getNet]
+  incr ::clock_split_moved
+  puts [format "clock split: %s moved to the centre of its %d pins at (%.1f, %.1f)" [$buffer getName] \
+    [llength $pins] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# every leaf: a net driven by a buffer whose loads are all registers, clock
+# gates or the tree builder's dummy loads (clkload*, which stay on the leaf
+# buffer's net)
+proc clock_split_run {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver NULL
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] && ![clock_split_sink $iterm] && ![string match clkload* [[$iterm getInst] getName]] } {
+        set leaf 0
+      }
+    }
+    if { $leaf && $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] } {
+      lappend leaves [list $net $driver]
     }
   }
-  set pins [clock_split_pins $net]
-  if { $driver eq "NULL" || $others || [llength $pins] != 1 || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-    continue
+  set ::clock_split_leaf_buffers [lmap entry $leaves {lindex $entry 1}]
+  foreach entry $leaves {
+    lassign $entry net driver
+    set before $::clock_split_buffers
+    clock_split_net $net $driver
+    if { $::clock_split_buffers > $before } {
+      clock_split_centre $net $driver
+    }
   }
-  set input [[$driver findITerm A] getNet]
-  set iterm [lindex $pins 0 2]
-  $iterm disconnect
-  $iterm connect $input
-  lappend clock_split_nets $net $input
-  incr clock_split_lone
-  puts "clock split: [[$iterm getInst] getName] moved from [$net getName] to [$input getName]"
+  puts "clock split: $::clock_split_buffers buffers, $::clock_split_moved leaf buffers moved"
 }
-puts "clock split: $clock_split_buffers buffers, $clock_split_lone lone registers moved up"

@@ -97,6 +97,17 @@ foreach name [dict keys $::clock_groups] {
   incr moved
 }
 puts "cts: $moved registers moved from upper nets to leaves, $stranded without a leaf"
+
+# leaves that spread too far
+# The tree builder's sink clustering joined registers up to 199 um apart on
+# one leaf in the west column (run shaper_route_15), which the repair rounds
+# then split on the routed database, lengthening the leaf buffers' input
+# nets after the tree had been balanced: the west column's other leaves
+# came 10 to 41 ps later than before, and skew across both levels rose from
+# 129.4 to 188.0 ps. The same split runs here, before the groups are
+# balanced and before global routing (clock_split.tcl).
+source [file join [file dirname [info script]] clock_split.tcl]
+clock_split_run
 estimate_parasitics -placement
 
 # register groups against the partitions' registers
@@ -148,10 +159,14 @@ dict for {group corners} $placed_groups {
 # shaper_route_12 (enc_valid 70.8 ps, enc_data 140.3 ps), and launch to the
 # decoder in the spine over routes that cross the row channel, where that run
 # missed setup by 37.2 ps (link_data[243] to map_data[729]) and hold at FF by
-# 0.8 ps on enc_data[251]. Clocked 35 ps further ahead of the partitions'
-# mean, both gain (useful skew) and the inputs keep their slack; the tap gets
-# a delay buffer only once it is more than 14 + 35 ps ahead.
-set group_lead [dict create west_strip 35.0]
+# 0.8 ps on enc_data[251]. Clocked ahead of the partitions' mean, both gain
+# (useful skew) and the inputs keep their slack; the tap gets a delay buffer
+# only once it is more than 14 ps ahead beyond its lead. A lead of 35 ps
+# left the strip's registers 31 ps ahead routed (run shaper_route_15), and
+# against the partitions' latest registers that alone came to about 106 ps
+# of skew across both levels with derates (limit 100), so the lead is 20 ps,
+# and the repair rounds keep it (clock_balance.tcl).
+set group_lead [dict create west_strip 20.0]
 
 set delay_buffers {}
 for {set round 0} {$round < 8} {incr round} {

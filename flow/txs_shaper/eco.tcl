@@ -50,8 +50,22 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# the tree against its extracted parasitics, in every round but the last,
+# whose clock changes no round after it would repair around
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
+set eco_round $::env(TXS_ECO_ROUND)
+set eco_last $::env(TXS_ECO_LAST)
+if { $eco_round < $eco_last } {
+  clock_balance_run
+  puts $report "clock balance: round $eco_round of $eco_last, [llength $::clock_balance_changed] clock cells added or resized"
+} else {
+  puts $report "clock balance: round $eco_round of $eco_last, left out in the last round"
+}
 source [file join [file dirname [info script]] clock_split.tcl]
-puts $report "clock split: $clock_split_buffers buffers"
+clock_split_run
+puts $report "clock split: $::clock_split_buffers buffers, $::clock_split_moved leaf buffers moved"
 source [file join [file dirname [info script]] detour_buffers.tcl]
 repair_design
 
@@ -111,7 +125,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 # leaf nets that the clock split took pins from
-foreach net $clock_split_nets {
+foreach net $::clock_split_nets {
   dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
