@@ -39,3 +39,5 @@ shaper_place_15b,txs_shaper,21183 cells and 8 routed partition views of preeq_ro
 shaper_place_15c,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (15b with the link inverters held out of the west strip during global placement; failed: overflow),,,,-372.3,-52211.0,,,29167 (CUGR M2-M7),,shaper_closure.rst
 shaper_place_15d,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (the release run's netlist),trial from global placement to global routing (15b with the link inverters moved beside their registers after global placement; the flow of commit 264289e),,,,-81.9,-1666.6,,,196 (CUGR M2-M7),,shaper_closure.rst
 shaper_route_15,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 264289e (two repair rounds; FAIL: setup -17.3 ps on 2 endpoints; clock pin slew; stale record row) then the third to fifth repair rounds by hand with commits 52066a8; cd13bf0 and ffe611c (12 threads); sign-off OPEN after five rounds (clock pin slew of one register; slew 60 pins),31277,4659,,1.4,0,37.4,7.4,196 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_cts_16a,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (shaper_route_15's placement),trial of the tree stage (leaves split at the tree; each part fed from its own leaf buffer's input net: the west group's latest register 505.5 ps at SS on the placement estimate against 497.7 without the split; rejected),,,,,,,,,,shaper_closure.rst
+shaper_cts_16b,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (shaper_route_15's placement),trial from the tree stage to global routing (leaves split at the tree; each part fed from the nearest leaf buffer's input net of the same tree; the flow of commit e338aa3; the west group's latest register 457.3 ps),,,,-7.6,-15.0,,12.0,170 (CUGR M2-M7),,shaper_closure.rst

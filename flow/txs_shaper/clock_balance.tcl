@@ -5,18 +5,22 @@
 # groups at other times (slow corner, mean, after five repair rounds, less
 # the tree stage's estimate): east strip north -23.3 ps, east strip south
 # -22.1, east -11.0, spine -6.0, west strip -0.6 ps, and the partition pins
-# -1.4 to -12.7 ps, each pin by its own amount, so that their spread was
+# -12.7 to +0.9 ps, each pin by its own amount, so that their spread was
 # 20.9 ps and the east strip's registers were the earliest of the tree, and
 # sign-off read 188.0 ps of skew across both levels (limit 100). Each repair
 # round reads the extracted parasitics of the round before, so here the tree
 # is trimmed on them, before the round's own changes:
-#   - each partition pin more than clock_balance_pin ps from the pins' mean
-#     gets its tail buffer one size smaller (early) or larger (late), kept
-#     when that brings it nearer the mean, a few times over;
+#   - while the partition pins spread over more than clock_balance_pin ps,
+#     their tail buffers and column heads take the size and threshold
+#     voltage that narrow the spread the most, one buffer at a time; one
+#     size step of a tail alone, early pins one way and late ones the other,
+#     as first written, narrowed nothing on run shaper_route_16's first
+#     routed database (pins 250.7 to 280.9 ps);
 #   - each register group whose mean lies more than clock_balance_group ps
 #     ahead of the partitions' register mean (pin plus the view's latency),
 #     less its lead, gets delay buffers behind its tap, one for each stage
-#     delay of the tap that fits the gap, rounded;
+#     delay of the tap that fits the gap, with three quarters of a stage
+#     counting as one;
 #   - each leaf of a group that gets none and whose mean lies more than
 #     clock_balance_leaf ps ahead of that target gets one small buffer in
 #     front of its leaf buffer.
@@ -25,12 +29,12 @@
 source [file join [file dirname [info script]] buffer.tcl]
 set ::clock_balance_pin 4.0
 set ::clock_balance_group 14.0
-set ::clock_balance_leaf 20.0
+set ::clock_balance_leaf 10.0
 set ::clock_balance_leaf_cell BUFx4f_ASAP7_75t_R
 set ::clock_balance_tap_cell BUFx12_ASAP7_75t_R
 # the link registers' lead (see cts_repair.tcl)
 set ::clock_balance_lead [dict create west_strip 20.0]
-set ::clock_balance_sizes {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set ::clock_balance_sizes {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set ::clock_balance_changed {}
 
 proc clock_balance_read { path } {
@@ -69,14 +73,27 @@ proc clock_balance_pins {} {
   return $arrivals
 }
 
-proc clock_balance_step { inst step } {
-  set name [string map {_ASAP7_75t_R ""} [[$inst getMaster] getName]]
-  set index [expr {[lsearch $::clock_balance_sizes $name] + $step}]
-  if { $index < 0 || $index >= [llength $::clock_balance_sizes] } {
-    return 0
+# the pins' spread with half of any rise of their mean over start (a later
+# mean costs delay buffers at every register group above), and the sum of
+# squares about their mean
+proc clock_balance_score { arrivals start } {
+  set times [dict values $arrivals]
+  set mean [clock_balance_mean $times]
+  set squares 0.0
+  foreach time $times {
+    set squares [expr {$squares + ($time - $mean) ** 2}]
   }
-  replace_cell [$inst getName] [lindex $::clock_balance_sizes $index]_ASAP7_75t_R
-  return 1
+  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  return [list [expr {$spread + 0.5 * max(0.0, $mean - $start)}] $squares $spread]
+}
+
+proc clock_balance_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # register clock pins below a net, through buffers, inverters and clock
@@ -109,64 +126,79 @@ proc clock_balance_run {} {
   set latency [clock_balance_read $::env(TXS_PARTITION_LATENCY)]
 
   # partition pins
-  set tails {}
+  # The tails and the column heads that drive them take the cell, of a set
+  # of sizes and threshold voltages, that narrows the pins' spread the most,
+  # one buffer at a time, for a few passes. A swap keeps every net as
+  # routed, so the extracted parasitics still hold and each trial is timed
+  # exactly; a larger tail is faster itself but loads its head more, which
+  # also drives the column's other pin, so sizes are tried both ways.
+  set drivers {}
   foreach pin [dict keys [clock_balance_pins]] {
     set partition [lindex [split $pin /] 0]
     set tail [$block findInst clk_branch_$partition]
     if { $tail eq "NULL" } {
       error "clock balance: no tail buffer clk_branch_$partition"
     }
-    dict set tails $pin $tail
+    if { [lsearch $drivers $tail] < 0 } {
+      lappend drivers $tail
+    }
+    set head [clock_balance_driver [[$tail findITerm A] getNet]]
+    if { $head ne "NULL" && [string match clk_column_* [$head getName]] && [lsearch $drivers $head] < 0 } {
+      lappend drivers $head
+    }
   }
   set resized {}
-  for { set pass 0 } { $pass < 4 } { incr pass } {
-    set arrivals [clock_balance_pins]
-    set mean [clock_balance_mean [dict values $arrivals]]
-    puts [format "clock balance: pass %d, partition pins %.1f to %.1f ps, mean %.1f ps" $pass \
-      [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $mean]
-    set kept 0
-    dict for {pin time} $arrivals {
-      set off [expr {$time - $mean}]
-      if { abs($off) <= $::clock_balance_pin } {
-        continue
-      }
-      set tail [dict get $tails $pin]
-      # a step either way: a larger tail is faster itself but loads its
-      # column's head more, which also holds the column's other pin
-      $tail setDoNotTouch 0
-      set best 0
-      set best_off $off
-      foreach step {-1 1} {
-        if { ![clock_balance_step $tail $step] } {
-          continue
+  set arrivals [clock_balance_pins]
+  set start [clock_balance_mean [dict values $arrivals]]
+  set score [clock_balance_score $arrivals $start]
+  puts [format "clock balance: partition pins %.1f to %.1f ps, spread %.1f ps" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [lindex $score 2]]
+  for { set pass 0 } { $pass < 2 && [lindex $score 2] > $::clock_balance_pin } { incr pass } {
+    set improved 0
+    foreach inst $drivers {
+      set original [[$inst getMaster] getName]
+      set best $original
+      set best_score $score
+      $inst setDoNotTouch 0
+      foreach size $::clock_balance_sizes {
+        foreach flavour {R L SL} {
+          set cell ${size}_ASAP7_75t_$flavour
+          if { $cell eq $original || [[ord::get_db] findMaster $cell] eq "NULL" } {
+            continue
+          }
+          replace_cell [$inst getName] $cell
+          set trial [clock_balance_score [clock_balance_pins] $start]
+          # a swap is kept for 0.2 ps of score, or for a twentieth less of
+          # the squares at the same score, so that changes that gain nothing
+          # leave the routed nets alone
+          if { [lindex $trial 0] < [lindex $best_score 0] - 0.2
+               || (abs([lindex $trial 0] - [lindex $best_score 0]) <= 0.05
+                   && [lindex $trial 1] < 0.95 * [lindex $best_score 1]) } {
+            set best $cell
+            set best_score $trial
+          }
         }
-        sta::worst_slack_cmd max
-        set now [expr {[clock_balance_arrival $pin] - $mean}]
-        if { abs($now) < abs($best_off) } {
-          set best $step
-          set best_off $now
-        }
-        clock_balance_step $tail [expr {-$step}]
       }
-      if { $best != 0 } {
-        clock_balance_step $tail $best
-        incr kept
-        dict set resized [$tail getName] $tail
-        puts [format "clock balance: %s %+.1f ps from the mean, %s now %+.1f ps" $pin $off \
-          [[$tail getMaster] getName] $best_off]
-      } else {
-        puts [format "clock balance: %s %+.1f ps from the mean, no size of %s brings it nearer" $pin $off \
-          [[$tail getMaster] getName]]
+      replace_cell [$inst getName] $best
+      $inst setDoNotTouch 1
+      if { $best ne $original } {
+        set improved 1
+        set score $best_score
+        dict set resized [$inst getName] $inst
+        puts [format "clock balance: %s %s to %s, pins' spread %.1f ps" [$inst getName] $original $best \
+          [lindex $score 2]]
       }
-      $tail setDoNotTouch 1
     }
-    if { !$kept } {
+    if { !$improved } {
       break
     }
   }
-  dict for {name tail} $resized {
-    $tail setPlacementStatus PLACED
-    lappend ::clock_balance_changed [$tail getName]
+  set arrivals [clock_balance_pins]
+  puts [format "clock balance: partition pins now %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  dict for {name inst} $resized {
+    $inst setPlacementStatus PLACED
+    lappend ::clock_balance_changed $name
   }
 
   # register groups
@@ -204,7 +236,9 @@ proc clock_balance_run {} {
     puts [format "clock balance: %s, %d registers on %d leaves, %.1f to %.1f ps, mean %.1f ps, %.1f ps ahead of the target %.1f ps less %.1f ps of lead; tap stage %.1f ps" \
       $group [llength $times] [dict size $leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
       $group_mean $gap $target $lead $stage]
-    set stages [expr {$stage > 0 && $gap > $::clock_balance_group ? int(round($gap / $stage)) : 0}]
+    # a stage behind the tap once the gap is three quarters of one, so that
+    # it overshoots by a quarter at most; the leaves take what is left
+    set stages [expr {$stage > 0 && $gap > $::clock_balance_group ? int(floor($gap / $stage + 0.25)) : 0}]
     if { $stages > 0 } {
       lassign [$tap getLocation] x y
       set x [expr {$x + [[$tap getMaster] getWidth] / 2}]
