@@ -101,7 +101,10 @@ proc budget_hold_insert { iterm index } {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set outward [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) ? 1 : -1}]
   set x [expr {$pin_x + $outward * ([ord::microns_to_dbu 2.0] + [$master getWidth] / 2)}]
-  place_buffer $name $master $x $pin_y [list $iterm] $net
+  set inst [place_buffer $name $master $x $pin_y [list $iterm] $net]
+  # the round's repairs run after the budget hold, and would take the
+  # stages out again for setup
+  $inst setDoNotTouch 1
   return $index
 }
 
@@ -142,6 +145,7 @@ foreach partition [lsort [lmap inst [get_cells *] {expr {[get_property $inst is_
       if { $late_arrival ne "" && $late_arrival - $setup_mean > $ceiling } {
         # the stage would break the rule at the slow corner: taken back
         set inst [[ord::get_db_block] findInst budget_hold_$budget_hold_index]
+        $inst setDoNotTouch 0
         set out [[$inst findITerm Y] getNet]
         set in [[$inst findITerm A] getNet]
         $iterm disconnect

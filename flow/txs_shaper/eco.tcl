@@ -51,6 +51,18 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# the partitions' inputs against their budget, measured on the extracted
+# parasitics before any change of this round: run after the round's repairs,
+# as first written, the measure read the new and changed nets as straight
+# lines, and on run shaper_route_17's first round it put tap_write of
+# u_preeq_3 at 73.3 ps after its partition's mean register clock at FF,
+# where the extracted database gives about 210 ps (budget_hold.tcl)
+source [file join [file dirname [info script]] budget_hold.tcl]
+puts $report "budget hold: $budget_hold_buffers buffers in front of $budget_hold_pins partition pins"
+foreach line $budget_hold_lines {
+  puts $report $line
+}
+
 # the tree against its extracted parasitics, in every round but the last,
 # whose clock changes no round after it would repair around
 source /opt/signoff/sdc.tcl
@@ -81,11 +93,6 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 # shaper_route_10 a 10 ps margin left -4.5 ps (enc_data[245] to u_link).
 if { [catch { repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -allow_setup_violations } message] } {
   puts "eco: hold repair stopped: $message"
-}
-source [file join [file dirname [info script]] budget_hold.tcl]
-puts $report "budget hold: $budget_hold_buffers buffers in front of $budget_hold_pins partition pins"
-foreach line $budget_hold_lines {
-  puts $report $line
 }
 detailed_placement
 foreach inst $locked {
@@ -145,7 +152,19 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 detailed_route {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
+# global_connect passes over dont_touch cells (the tree's delay buffers and
+# the budget hold's stages), so the hold is lifted around it
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 puts $report "eco: $changed new or changed cells, [dict size $nets] nets routed again"
 close $report
