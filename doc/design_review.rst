@@ -70,8 +70,16 @@ the plan, in which nothing was run.
        register skew (limit 50); a fifth round moved the register left
        alone to the leaf buffer's input, which cleared the port register
        skew but left 166.7 ps of clock pin slew on it and 188.0 ps of skew.
-       Open for the skew across both levels and that pin's slew
-       (runs/shaper_closure.rst, "Seventh round")
+       Run ``shaper_route_18`` splits such leaves at the tree stage, each
+       part fed from the nearest leaf buffer's input, and balances the
+       tree on extracted parasitics in the repair rounds (partition pins
+       by the size and threshold voltage of their tail and head buffers,
+       register groups and leaves by delay buffers): 524.0 ps of insertion
+       and 115.3 ps of skew (the top alone 91.2 ps), late at
+       ``u_preeq_4``, whose pin the last round's routing moved, against
+       the link registers' lead; clock pin slew and port register skew
+       pass. Open for the skew across both levels (runs/shaper_closure.rst,
+       "Eighth round")
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -173,8 +181,12 @@ the plan, in which nothing was run.
        ps; ``shaper_route_13``): every group passes flat, and the 25 ps rule
        fails on three groups at SS (``rst_n`` of ``u_preeq_0`` and
        ``u_preeq_3``, ``eq_clip`` of ``u_preeq_0``) and three hold groups
-       at FF (``tap_read`` and ``tap_write``). Open for the 25 ps rule at
-       the top
+       at FF (``tap_read`` and ``tap_write``). Run ``shaper_route_18``
+       (``preeq_route_9``): the rule holds at FF and on every partition but
+       ``u_preeq_0`` at SS, whose ``eq_clip`` and ``tap_read`` are 129.6
+       and 70.6 ps worse flat, on wires that go round the spine's
+       congestion and round ``u_preeq_1`` ("Eighth round"). Open for the
+       25 ps rule at the top
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -212,7 +224,9 @@ the plan, in which nothing was run.
        (``shaper_route_13``) ends global routing with 174 and its router
        with no violation. With the slot FIFO moved into the spine after
        global placement, run ``shaper_route_15`` ends it with 196 and its
-       repair rounds' router with no violation. Open until the overflow is 0
+       repair rounds' router with no violation; run ``shaper_route_18``,
+       with leaves split at the tree stage, with 170. Open until the
+       overflow is 0
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -316,8 +330,9 @@ Later change
        (``shaper_route_13``), with global placement kept out of the row
        channel beside the partitions (runs/shaper_closure.rst, "Sixth
        round"); 196 in run ``shaper_route_15``, no guide over 400 um, with
-       repair buffers sent to a corridor by chain ("Seventh round"). Open
-       until the overflow is 0
+       repair buffers sent to a corridor by chain ("Seventh round"); 170
+       in run ``shaper_route_18`` ("Eighth round"). Open until the
+       overflow is 0
 
 The first review also noted that the product stage is the longest, at an
 estimated 910 ps against 970 ps. No failing case was shown; the tap

@@ -351,4 +351,10 @@ at both corners. A second repair round on the routed top (run
 release 1.0, meets setup (+1.4 ps) and hold (+7.4 ps at FF) at the top
 and flat, and leaves the clock pin slew of one register and slew on 60
 pins open; its figures are in the README and runs/shaper_closure.rst, and
-its databases were not handed off as a release.
+its databases were not handed off as a release. Run ``shaper_route_18``,
+with the clock tree balanced on extracted parasitics in the repair rounds,
+meets setup (+30.7 ps at SS) and hold (+20.0 ps at FF), passes the clock
+checks and reads 115.3 ps of skew across both levels; its hand-off views
+give the top's clock latency, pin to mean register, as 435.1 ps at SS,
+321.9 ps at TT and 256.2 ps at FF. It was not handed off as a release
+either.

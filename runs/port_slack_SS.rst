@@ -1,5 +1,5 @@
 .. Copied from build/checks/port_slack/port_slack_SS.rst, written by make port-slack
-.. (scripts/timing) on run shaper_route_15 after its fifth repair round, with preeq_route_9,
+.. (scripts/timing) on run shaper_route_18 after its fourth repair round, with preeq_route_9,
 .. second budget with the func scan input figure of 755 ps.
 
 Partition port slack at SS
@@ -13,92 +13,92 @@ more than 25 ps worse flat than alone, which breaks the rule at SS.
 =========  =========  ====  ==========  ===========  =========  ==========  ======================
 instance   port       bits  setup flat  setup alone  hold flat  hold alone  note
 =========  =========  ====  ==========  ===========  =========  ==========  ======================
-u_preeq_0  eq_clip    5     307.7       423.8        255.7      136.3       setup 116.1 worse flat
-u_preeq_0  eq_data    128   615.2       578.4        68.6       101.6
-u_preeq_0  rst_n      1     470.5       237.9        302.9      50.3
+u_preeq_0  eq_clip    5     294.2       423.8        366.9      136.3       setup 129.6 worse flat
+u_preeq_0  eq_data    128   631.9       578.4        107.0      101.6
+u_preeq_0  rst_n      1     420.1       237.9        345.9      50.3
 u_preeq_0  scan_en    1     none        none         none       none
-u_preeq_0  scan_in    6     97.8        20.4         107.7      27.1
-u_preeq_0  scan_out   6     43.6        39.3         224.7      123.1
-u_preeq_0  tap_addr   6     350.3       46.7         244.9      88.8
-u_preeq_0  tap_read   1     356.8       324.8        452.7      157.5
-u_preeq_0  tap_write  1     345.2       296.9        460.8      180.0
-u_preeq_0  win_data   120   501.0       474.5        110.6      45.8
-u_preeq_0  win_valid  1     316.5       317.6        482.1      95.0
-u_preeq_1  eq_clip    5     580.1       423.8        190.3      136.3
-u_preeq_1  eq_data    128   610.1       578.4        133.0      101.6
-u_preeq_1  rst_n      1     414.1       237.9        344.0      50.3
+u_preeq_0  scan_in    6     73.2        20.4         152.0      27.1
+u_preeq_0  scan_out   6     72.7        39.3         229.2      123.1
+u_preeq_0  tap_addr   6     463.3       46.7         272.9      88.8
+u_preeq_0  tap_read   1     254.2       324.8        541.1      157.5       setup 70.6 worse flat
+u_preeq_0  tap_write  1     376.0       296.9        432.5      180.0
+u_preeq_0  win_data   120   498.9       474.5        116.2      45.8
+u_preeq_0  win_valid  1     320.3       317.6        480.2      95.0
+u_preeq_1  eq_clip    5     603.3       423.8        166.7      136.3
+u_preeq_1  eq_data    128   629.2       578.4        112.1      101.6
+u_preeq_1  rst_n      1     383.7       237.9        368.4      50.3
 u_preeq_1  scan_en    1     none        none         none       none
-u_preeq_1  scan_in    6     140.5       20.4         90.0       27.1
-u_preeq_1  scan_out   6     121.0       39.3         190.9      123.1
-u_preeq_1  tap_addr   6     543.7       46.7         200.5      88.8
-u_preeq_1  tap_read   1     482.4       324.8        337.8      157.5
-u_preeq_1  tap_write  1     461.5       296.9        358.4      180.0
-u_preeq_1  win_data   120   508.2       474.5        109.6      45.8
-u_preeq_1  win_valid  1     480.2       317.6        336.0      95.0
-u_preeq_2  eq_clip    5     583.5       423.8        176.0      136.3
-u_preeq_2  eq_data    128   622.0       578.4        122.9      101.6
-u_preeq_2  rst_n      1     461.9       237.9        310.3      50.3
+u_preeq_1  scan_in    6     163.3       20.4         93.0       27.1
+u_preeq_1  scan_out   6     130.5       39.3         183.3      123.1
+u_preeq_1  tap_addr   6     530.2       46.7         222.2      88.8
+u_preeq_1  tap_read   1     399.1       324.8        410.9      157.5
+u_preeq_1  tap_write  1     369.5       296.9        431.9      180.0
+u_preeq_1  win_data   120   503.3       474.5        120.5      45.8
+u_preeq_1  win_valid  1     455.4       317.6        357.0      95.0
+u_preeq_2  eq_clip    5     581.2       423.8        166.5      136.3
+u_preeq_2  eq_data    128   639.0       578.4        103.5      101.6
+u_preeq_2  rst_n      1     422.6       237.9        339.0      50.3
 u_preeq_2  scan_en    1     none        none         none       none
-u_preeq_2  scan_in    6     158.1       20.4         102.1      27.1
-u_preeq_2  scan_out   6     137.4       39.3         184.8      123.1
-u_preeq_2  tap_addr   6     515.2       46.7         216.8      88.8
-u_preeq_2  tap_read   1     510.3       324.8        312.6      157.5
-u_preeq_2  tap_write  1     419.6       296.9        390.9      180.0
-u_preeq_2  win_data   120   520.1       474.5        94.2       45.8
-u_preeq_2  win_valid  1     542.0       317.6        278.1      95.0
-u_preeq_3  eq_clip    5     511.8       423.8        242.8      136.3
-u_preeq_3  eq_data    128   632.3       578.4        107.8      101.6
-u_preeq_3  rst_n      1     438.6       237.9        326.1      50.3
+u_preeq_2  scan_in    6     137.2       20.4         103.7      27.1
+u_preeq_2  scan_out   6     118.3       39.3         194.4      123.1
+u_preeq_2  tap_addr   6     515.2       46.7         221.7      88.8
+u_preeq_2  tap_read   1     476.6       324.8        338.1      157.5
+u_preeq_2  tap_write  1     403.8       296.9        400.5      180.0
+u_preeq_2  win_data   120   615.0       474.5        120.9      45.8
+u_preeq_2  win_valid  1     508.6       317.6        306.4      95.0
+u_preeq_3  eq_clip    5     518.6       423.8        220.9      136.3
+u_preeq_3  eq_data    128   632.1       578.4        104.8      101.6
+u_preeq_3  rst_n      1     391.7       237.9        364.0      50.3
 u_preeq_3  scan_en    1     none        none         none       none
-u_preeq_3  scan_in    6     93.3        20.4         164.2      27.1
-u_preeq_3  scan_out   6     45.4        39.3         234.8      123.1
-u_preeq_3  tap_addr   6     371.5       46.7         316.5      88.8
-u_preeq_3  tap_read   1     375.5       324.8        429.9      157.5
-u_preeq_3  tap_write  1     225.7       296.9        551.3      180.0       setup 71.2 worse flat
-u_preeq_3  win_data   120   535.7       474.5        120.4      45.8
-u_preeq_3  win_valid  1     370.5       317.6        435.7      95.0
-u_preeq_4  eq_clip    5     500.3       423.8        221.3      136.3
-u_preeq_4  eq_data    128   612.7       578.4        118.8      101.6
-u_preeq_4  rst_n      1     471.6       237.9        298.5      50.3
+u_preeq_3  scan_in    6     68.4        20.4         150.3      27.1
+u_preeq_3  scan_out   6     70.3        39.3         229.3      123.1
+u_preeq_3  tap_addr   6     263.0       46.7         310.0      88.8
+u_preeq_3  tap_read   1     383.8       324.8        420.4      157.5
+u_preeq_3  tap_write  1     378.6       296.9        432.6      180.0
+u_preeq_3  win_data   120   538.0       474.5        117.8      45.8
+u_preeq_3  win_valid  1     406.9       317.6        397.6      95.0
+u_preeq_4  eq_clip    5     538.5       423.8        189.8      136.3
+u_preeq_4  eq_data    128   619.2       578.4        125.2      101.6
+u_preeq_4  rst_n      1     427.6       237.9        335.2      50.3
 u_preeq_4  scan_en    1     none        none         none       none
-u_preeq_4  scan_in    6     105.6       20.4         123.7      27.1
-u_preeq_4  scan_out   6     46.3        39.3         228.0      123.1
-u_preeq_4  tap_addr   6     338.7       46.7         317.1      88.8
-u_preeq_4  tap_read   1     393.0       324.8        415.8      157.5
-u_preeq_4  tap_write  1     383.2       296.9        421.9      180.0
-u_preeq_4  win_data   120   547.7       474.5        103.9      45.8
-u_preeq_4  win_valid  1     366.3       317.6        436.5      95.0
-u_preeq_5  eq_clip    5     655.6       423.8        138.2      136.3
-u_preeq_5  eq_data    128   608.1       578.4        137.3      101.6
-u_preeq_5  rst_n      1     422.4       237.9        334.6      50.3
+u_preeq_4  scan_in    6     104.8       20.4         122.6      27.1
+u_preeq_4  scan_out   6     54.1        39.3         230.4      123.1
+u_preeq_4  tap_addr   6     318.4       46.7         324.2      88.8
+u_preeq_4  tap_read   1     381.2       324.8        424.9      157.5
+u_preeq_4  tap_write  1     298.8       296.9        500.0      180.0
+u_preeq_4  win_data   120   502.8       474.5        110.6      45.8
+u_preeq_4  win_valid  1     349.7       317.6        446.4      95.0
+u_preeq_5  eq_clip    5     691.0       423.8        97.7       136.3
+u_preeq_5  eq_data    128   623.1       578.4        104.2      101.6
+u_preeq_5  rst_n      1     376.1       237.9        376.3      50.3
 u_preeq_5  scan_en    1     none        none         none       none
-u_preeq_5  scan_in    6     209.0       20.4         86.1       27.1
-u_preeq_5  scan_out   6     126.6       39.3         185.6      123.1
-u_preeq_5  tap_addr   6     494.8       46.7         208.2      88.8
-u_preeq_5  tap_read   1     490.6       324.8        330.7      157.5
-u_preeq_5  tap_write  1     451.0       296.9        366.3      180.0
-u_preeq_5  win_data   120   572.1       474.5        98.4       45.8
-u_preeq_5  win_valid  1     488.3       317.6        326.8      95.0
-u_preeq_6  eq_clip    5     653.6       423.8        127.9      136.3
-u_preeq_6  eq_data    128   601.9       578.4        124.2      101.6
-u_preeq_6  rst_n      1     463.3       237.9        305.9      50.3
+u_preeq_5  scan_in    6     183.3       20.4         106.4      27.1
+u_preeq_5  scan_out   6     145.5       39.3         189.3      123.1
+u_preeq_5  tap_addr   6     464.2       46.7         245.2      88.8
+u_preeq_5  tap_read   1     471.9       324.8        344.3      157.5
+u_preeq_5  tap_write  1     437.8       296.9        376.5      180.0
+u_preeq_5  win_data   120   541.4       474.5        118.1      45.8
+u_preeq_5  win_valid  1     445.9       317.6        361.5      95.0
+u_preeq_6  eq_clip    5     690.6       423.8        93.3       136.3
+u_preeq_6  eq_data    128   623.6       578.4        102.1      101.6
+u_preeq_6  rst_n      1     416.5       237.9        345.4      50.3
 u_preeq_6  scan_en    1     none        none         none       none
-u_preeq_6  scan_in    6     190.8       20.4         85.8       27.1
-u_preeq_6  scan_out   6     112.2       39.3         181.6      123.1
-u_preeq_6  tap_addr   6     515.8       46.7         199.6      88.8
-u_preeq_6  tap_read   1     470.8       324.8        346.5      157.5
-u_preeq_6  tap_write  1     408.8       296.9        398.1      180.0
-u_preeq_6  win_data   120   665.8       474.5        100.5      45.8
-u_preeq_6  win_valid  1     561.0       317.6        259.2      95.0
-u_preeq_7  eq_clip    5     475.3       423.8        235.2      136.3
-u_preeq_7  eq_data    128   614.8       578.4        114.1      101.6
-u_preeq_7  rst_n      1     444.3       237.9        318.7      50.3
+u_preeq_6  scan_in    6     179.4       20.4         106.2      27.1
+u_preeq_6  scan_out   6     128.1       39.3         178.8      123.1
+u_preeq_6  tap_addr   6     479.8       46.7         214.6      88.8
+u_preeq_6  tap_read   1     462.2       324.8        355.2      157.5
+u_preeq_6  tap_write  1     398.9       296.9        412.0      180.0
+u_preeq_6  win_data   120   638.7       474.5        121.2      45.8
+u_preeq_6  win_valid  1     522.0       317.6        291.2      95.0
+u_preeq_7  eq_clip    5     496.8       423.8        208.2      136.3
+u_preeq_7  eq_data    128   630.1       578.4        103.8      101.6
+u_preeq_7  rst_n      1     388.8       237.9        365.8      50.3
 u_preeq_7  scan_en    1     none        none         none       none
-u_preeq_7  scan_in    6     102.4       20.4         129.4      27.1
-u_preeq_7  scan_out   6     63.9        39.3         227.7      123.1
-u_preeq_7  tap_addr   6     402.4       46.7         292.8      88.8
-u_preeq_7  tap_read   1     303.4       324.8        486.5      157.5
-u_preeq_7  tap_write  1     409.1       296.9        405.1      180.0
-u_preeq_7  win_data   120   561.2       474.5        104.6      45.8
-u_preeq_7  win_valid  1     389.8       317.6        417.6      95.0
+u_preeq_7  scan_in    6     106.4       20.4         127.1      27.1
+u_preeq_7  scan_out   6     64.4        39.3         233.1      123.1
+u_preeq_7  tap_addr   6     377.7       46.7         335.9      88.8
+u_preeq_7  tap_read   1     350.0       324.8        456.6      157.5
+u_preeq_7  tap_write  1     402.9       296.9        404.0      180.0
+u_preeq_7  win_data   120   551.4       474.5        123.9      45.8
+u_preeq_7  win_valid  1     495.4       317.6        317.2      95.0
 =========  =========  ====  ==========  ===========  =========  ==========  ======================

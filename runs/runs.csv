@@ -41,3 +41,9 @@ shaper_place_15d,txs_shaper,21183 cells and 8 routed partition views of preeq_ro
 shaper_route_15,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 264289e (two repair rounds; FAIL: setup -17.3 ps on 2 endpoints; clock pin slew; stale record row) then the third to fifth repair rounds by hand with commits 52066a8; cd13bf0 and ffe611c (12 threads); sign-off OPEN after five rounds (clock pin slew of one register; slew 60 pins),31277,4659,,1.4,0,37.4,7.4,196 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
 shaper_cts_16a,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (shaper_route_15's placement),trial of the tree stage (leaves split at the tree; each part fed from its own leaf buffer's input net: the west group's latest register 505.5 ps at SS on the placement estimate against 497.7 without the split; rejected),,,,,,,,,,shaper_closure.rst
 shaper_cts_16b,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9 (shaper_route_15's placement),trial from the tree stage to global routing (leaves split at the tree; each part fed from the nearest leaf buffer's input net of the same tree; the flow of commit e338aa3; the west group's latest register 457.3 ps),,,,-7.6,-15.0,,12.0,170 (CUGR M2-M7),,shaper_closure.rst
+shaper_route_16,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit e338aa3 with shaper_route_15's build copied in; tree to first final report; stopped in the first repair round (the partition pins' balance by one size step of a tail narrowed nothing),,,,-362.1,-14700.7,,-2.9,170 (CUGR M2-M7),0 router markers after six passes,shaper_closure.rst
+shaper_balance_16a,txs_shaper,shaper_route_16's first routed database,trial of the repair round's clock balance without routing (tails and column heads by size and threshold voltage; spread only; partition pins 254.2 to 256.3 ps; 60 leaf buffers),,,,,,,,,,shaper_closure.rst
+shaper_balance_16b,txs_shaper,shaper_route_16's first routed database,trial of the repair round's clock balance without routing (swaps kept for 0.2 ps; finer group and leaf steps; pins 264.3 to 268.0 ps; 219 leaf buffers),,,,,,,,,,shaper_closure.rst
+shaper_balance_16c,txs_shaper,shaper_route_16's first routed database,trial of the repair round's clock balance without routing (half the rise of the pins' mean counted; pins 260.6 to 263.2 ps; 215 leaf buffers; the flow of commit 2c76bb1),,,,,,,,,,shaper_closure.rst
+shaper_route_17,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 2c76bb1 with shaper_route_16's build copied in; stopped in the first repair round (budget hold measured after the round's repairs: tap_write of u_preeq_3 read 73.3 ps against about 210 ps; held delay buffers left off the supplies by global_connect),,,,,,,,,,shaper_closure.rst
+shaper_route_18,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 5131283 with shaper_route_16's build copied in (four repair rounds with the clock balance; FAIL only on the stale pending row txs_shaper:clocks) then sign-off again from a clean clone of commit 47b2367: OPEN (slew 56 pins),32163,4775,,30.7,0,,20.0,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst

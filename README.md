@@ -13,14 +13,14 @@ partition, `txs_preeq`, each with its own tap store in four
 <img src="doc/images/txs_shaper_routed.png" width="320" alt="routed top level">
 
 **The design is not signed off.** The partition passes sign-off (SIGNOFF
-PASS). The top's latest run, `shaper_route_15`, meets setup and hold at
-every corner and passes DRC, LVS, routing and the drops: SIGNOFF OPEN,
-with the clock pin slew of one register (166.7 ps, limit 60) and slew over
-the limit on 60 pins at SS open;
-of the project's own targets, flat timing now passes, and the skew across
-both levels, two groups of the 25 ps port rule and the global-route
-overflow are open. Each miss stands in signoff/pending with its figure and
-cause.
+PASS). The top's latest run, `shaper_route_18` (commit 5131283, signed off
+again after commit 47b2367 removed a pending row it no longer needed),
+meets setup and hold at every corner, passes the clock checks, DRC, LVS,
+routing and the drops: SIGNOFF OPEN, 28 checks passed, with slew over the
+limit on 56 pins at SS open; of the project's own targets, flat timing passes, and the skew
+across both levels (115.3 ps, limit 100), two groups of `u_preeq_0` under
+the 25 ps port rule and the global-route overflow are open. Each miss
+stands in signoff/pending with its figure and cause.
 
 ## Release 1.0
 
@@ -29,9 +29,9 @@ Release 1.0 is commit 3cb25bd. Its figures come from the release run:
 folder, whose flow equals 3cb25bd's but for the views' script
 (flow/abstract.tcl), and `make handoff` in the same build at commit
 3cb25bd. The partition is run `preeq_route_9`, the top `shaper_route_13`;
-runs/signoff.csv held the figures both sign-off runs recorded until run
-`shaper_route_15` replaced them, and runs/shaper_closure.rst ("Sixth
-round", "Release run") holds the record.
+runs/signoff.csv held the figures both sign-off runs recorded until later
+runs replaced them (it now holds `shaper_route_18`'s), and
+runs/shaper_closure.rst ("Sixth round", "Release run") holds the record.
 
 | level | verdict of the release run |
 |---|---|
@@ -45,21 +45,27 @@ After the release the top's placement was reworked (commit 264289e: the
 slot FIFO and the link registers' inverters moved into the spine after
 global placement, repair buffers sent to a corridor by chain, a reset tree
 along the channels, and stages against the partition budget's hold
-minimum), and the repair rounds on the routed database grew to four, with a
-split of clock leaves that spread too far, buffers along the route of every
-net over the slew limit, and a register left alone on a leaf moved up a
-level (commits 52066a8, cd13bf0 and ffe611c). Run
-`shaper_route_15` is `make signoff` on a clean clone of commit 264289e
-(two repair rounds), followed by a third, fourth and fifth round applied
-by hand with the make rule's commands of those commits, each a sign-off and
-the own checks on the result; the fifth round's figures stand beside the
-release run's below, and runs/signoff.csv holds them. No clean-checkout
-run of commit ffe611c has been made. The partition, unchanged, signed off again in
-that run with the lock compared: SIGNOFF PASS, 28 checks passed.
+minimum), and the repair rounds on the routed database grew to four, with
+buffers along the route of every net over the slew limit (commits 52066a8
+and cd13bf0). Leaves that spread too far are split at the tree stage, each
+part fed from the nearest leaf buffer's input (commit e338aa3), and every
+repair round but the last balances the tree on the extracted parasitics of
+the round before: the partition pins' tail buffers and column heads take
+the size and threshold voltage that narrow the pins' spread, early register
+groups get delay buffers behind their taps and early leaves a buffer in
+front (commits e338aa3 and 2c76bb1); the budget hold measures before the
+round's own changes (commit 5131283). Run `shaper_route_18` is `make
+signoff` on a clean clone of commit 5131283 with the build of
+`shaper_route_16` (commit e338aa3, stopped in its first repair round)
+copied in, so the top was rebuilt from the repair rounds on; the tree
+stage, global and detailed routing and the first final report are
+`shaper_route_16`'s, made with the same scripts. The partition, unchanged,
+signed off again in that run with the lock compared: SIGNOFF PASS, 28
+checks passed. runs/shaper_closure.rst ("Eighth round") holds the record.
 
-| level | verdict of `shaper_route_15` after five rounds |
+| level | verdict of `shaper_route_18` |
 |---|---|
-| `txs_shaper` | SIGNOFF OPEN, 27 checks passed; open: clocks (clock pin slew at TT 166.7 ps on `u_sequencer/fmt_req_valid`, limit 60), electrical (slew on 60 pins at SS); record not applicable (figures written) |
+| `txs_shaper` | SIGNOFF OPEN, 28 checks passed; open: electrical (slew on 56 pins at SS); frozen, antenna, rebuilt, faults and record not applicable. This is the second sign-off on the run's layout, from a clean clone of commit 47b2367; the run's own, at commit 5131283, read SIGNOFF FAIL, 27 passed, only because the pending row of the clock check that it no longer needed was still there |
 
 ## Targets and results
 
@@ -68,31 +74,31 @@ derate, and the macros' power is the specification's 1.0 mW each, so those
 slacks, the power and the drops are estimates. The top's own figures time
 each partition by its Liberty view; flat timing reads both netlists.
 
-| target | limit | release run (`preeq_route_9`, `shaper_route_13`) | `shaper_route_15`, five repair rounds |
+| target | limit | release run (`preeq_route_9`, `shaper_route_13`) | `shaper_route_18`, four repair rounds |
 |---|---|---|---|
 | throughput | 32 symbols a cycle | 32.00 (bench `workload`) | |
 | latency, labels to samples | at most 12, constant | 10 for every word | |
 | partition output to scale | at most 8 cycles | 4 (`make power-loop`) | |
 | partition cells | about 26,000 (size bar 39,000) | 25,896 synthesized, 32,739 placed and routed | |
-| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,889 placed and routed (macros, taps and fill aside) | 31,277 placed and routed |
+| top cells | about 14,000 (size bar 21,000) | 21,183 synthesized, 30,889 placed and routed (macros, taps and fill aside) | 32,163 placed and routed (`make slvt-share`) |
 | partition setup at SS, hold at FF | 0 | +20.4 ps, +4.5 ps (SIGNOFF PASS) | |
 | partition clock, pin to mean register | 150 to 210 ps | 170.6 ps SS, 125.2 ps TT, 99.8 ps FF (views) | |
 | partition IR drop | 0.8% | 0.436% VDD, 0.454% VSS | |
 | partition DRC, router, LVS | 0 | 0, 0, clean | |
-| top setup at SS, hold at FF | 0 | -159.9 ps (124 endpoints, `u_link/link_valid` to `u_fifo`'s entries), +1.6 ps | +1.4 ps, +7.4 ps (after four rounds +15.0 ps, +12.4 ps) |
-| top slew at SS | 320 ps | 491 pins over (worst `u_reset/_08_/A`, 0.945 ns); capacitance passes | 60 pins over (worst `u_return/_1570_/A`, 0.497 ns); capacitance passes |
-| top global-route overflow | 0 | 174 | 196 |
+| top setup at SS, hold at FF | 0 | -159.9 ps (124 endpoints, `u_link/link_valid` to `u_fifo`'s entries), +1.6 ps | +30.7 ps, +20.0 ps |
+| top slew at SS | 320 ps | 491 pins over (worst `u_reset/_08_/A`, 0.945 ns); capacitance passes | 56 pins over (worst `u_return/ret_data[433]/SI`, 0.594 ns); capacitance passes |
+| top global-route overflow | 0 | 174 | 170 |
 | top routing, DRC, LVS | 0 | 0 router markers; deck clean on its judged rules; LVS clean | 0 router markers; DRC pass; LVS pass |
 | top IR drop | 2.2% | 1.1227% VDD, 1.2054% VSS | 1.123% VDD, 1.207% VSS |
 | IR drop, both levels added | 3% | 1.559% VDD, 1.659% VSS (`make ir-sum`) | 1.559% VDD, 1.661% VSS |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | passes (52.3 ps after four rounds); 166.7 ps on `u_sequencer/fmt_req_valid`, one pin |
-| clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 563.0 ps, 188.0 ps (129.4 ps after two rounds, before the clock split) |
-| top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps; the spine and the north half of the east strip -17.2 and -19.2 ps, outside the target (SS, placement estimate) | -30.9 ps (link registers, lead on purpose) to +6.3 ps; every other group within the target, the spine -13.2 ps (SS, at the tree, before routing) |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | 34.6 ps, 55.8 ps | both pass at every corner |
+| clock insertion, skew across both levels | 595 ps, 100 ps | 528.7 ps, 132.8 ps at SS with derates (`make clock-tree`) | 524.0 ps, 115.3 ps (the top alone 91.2 ps): late at `u_preeq_4`, whose pin the last round moved, early at the link registers |
+| top register groups | within 15 ps of the partitions' register mean | -35.7 ps (link registers, lead on purpose) to +5.2 ps; the spine and the north half of the east strip -17.2 and -19.2 ps, outside the target (SS, placement estimate) | from the second repair round within -9.1 to +7.7 ps of the partitions' register mean, the link registers within 3.7 ps of their 20 ps lead (SS, extracted, each round's measure) |
 | flat timing | 0 | func setup -159.9 ps at SS; func FF and mode shift pass (`make flat-timing`) | func and shift pass at SS and FF |
-| partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF | passes at FF; fails at SS on `eq_clip` of `u_preeq_0` (116.1 ps) and `tap_write` of `u_preeq_3` (71.2 ps); the tables in runs/ are this run's |
-| SLVT share | at most 28% | 6.75% whole design; 7.22% partition, 2.77% top | |
+| partition port slack | no path 25 ps worse flat than alone | every group passes flat; the rule fails on 3 groups at SS and 3 hold groups at FF | passes at FF; fails at SS on `eq_clip` (129.6 ps) and `tap_read` (70.6 ps) of `u_preeq_0`; the tables in runs/ are this run's |
+| SLVT share | at most 28% | 6.75% whole design; 7.22% partition, 2.77% top | 6.72% whole design, 2.65% top |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows | |
-| power at SS, workload | estimate | 242.2 mW, 26.49 mW in each partition | |
+| power at SS, workload | estimate | 242.2 mW, 26.49 mW in each partition | 242.9 mW, 26.49 mW in each partition |
 | scan shift | every chain | 52 chains, 16,013 flops, none failed | |
 | four-state run | no unknown control output after reset | 582 cycles, none | |
 
@@ -109,29 +115,22 @@ RTL to GDS with sign-off passed on the second budget, the top's clock tree
 built by script, the top's routing, DRC and LVS, the drops of both levels,
 the hand-off views of both levels (`make handoff`), and the own checks of
 the targets that sign-off does not judge, each with a bad case that fails.
-In `shaper_route_15` the top's setup and hold and flat timing are met at
-every corner. The closure rounds, their runs and figures are in
+In `shaper_route_18` the top's setup, hold, clock checks and flat timing
+are met at every corner. The closure rounds, their runs and figures are in
 runs/shaper_closure.rst.
 
-Open, each with its row in signoff/pending (figures of `shaper_route_15`):
+Open, each with its row in signoff/pending (figures of `shaper_route_18`):
 
-- the top's clock pin slew on one register, `u_sequencer/fmt_req_valid`
-  (166.7 ps at TT, limit 60): the repair rounds' clock split, which
-  cleared a 200 um tall leaf's clock pin slew, left that register alone on
-  the old leaf (port register skew 52.3 ps, limit 50), and the fifth round
-  moved it to the leaf buffer's long input net. The cause is in the tree,
-  whose sink clustering joined registers of both partition rows into one
-  leaf;
-- slew at SS on 60 pins, mostly `u_return`'s and `u_out`'s nets between the
+- slew at SS on 56 pins, mostly `u_return`'s and `u_out`'s nets between the
   bands and the east strip, which the repair rounds estimate as straight
   lines; some were left unbuffered for their setup slack;
-- skew across both levels, 188.0 ps (129.4 ps before the clock split),
-  late on the west column's split leaves and early on the register moved
-  up in the spine;
-- the 25 ps rule at SS on `eq_clip` of `u_preeq_0` (117.1 ps) and on
-  `tap_write` of `u_preeq_3` (71.2 ps), where the budget hold added six
-  stages on a measure that reads that pin about 120 ps early;
-- global-route overflow of 196 left to the detailed router.
+- skew across both levels, 115.3 ps (the top alone 91.2 ps): late at
+  `u_preeq_4`, whose clock pin the last repair round's routing moved 12 ps
+  after the other seven, early at the link registers with their 20 ps lead;
+- the 25 ps rule at SS on `eq_clip` (129.6 ps) and `tap_read` (70.6 ps) of
+  `u_preeq_0`, whose wires go round the spine's congestion and round
+  `u_preeq_1`;
+- global-route overflow of 170 left to the detailed router.
 
 Open without a pending row, since no check fails on them:
 
@@ -140,10 +139,10 @@ Open without a pending row, since no check fails on them:
   partition bench run that kills three of them rests on behaviour that the
   interface does not define (tests/plan.rst, "Open items"). Both levels'
   mutant checks pass their bars;
-- the flow of commit ffe611c (the clock split, the lone-register step and
-  the slew buffers in every repair round, four rounds) has had no
-  clean-checkout run; `shaper_route_15`'s third to fifth rounds ran by hand
-  on the two-round database of commit 264289e.
+- `shaper_route_18` rebuilt the top from the repair rounds on, with
+  `shaper_route_16`'s tree, routing and first final report copied in (the
+  same scripts, commit e338aa3); no run has built commit 5131283's top from
+  an empty build folder.
 
 Weaknesses found in the review before release:
 
@@ -159,12 +158,16 @@ Weaknesses found in the review before release:
   bump grid must match it, or the drop is judged again;
 - the top's views time mode func only;
 - the budget hold sizes its stages from an arrival measured at the top
-  against the partition view's latency, which read 33 to 41 ps early on
-  four partitions and about 120 ps early on `u_preeq_3`'s `tap_write`, so
-  it adds stages that the rule does not need and can push a port's setup
-  past the rule (found in `shaper_route_15`);
-- the clock split cuts a leaf without balancing the tree again, so it
-  trades clock pin slew for skew.
+  against the partition view's latency; measured after the round's own
+  repairs it read `u_preeq_3`'s `tap_write` about 140 ps early (found in
+  `shaper_route_17`), and it now measures first in the round, so the
+  round's later changes to a path are only seen by the next round;
+- the last repair round does not balance the tree, and its routing moved
+  one partition pin by 12 ps (`shaper_route_18`);
+- the clock balance adds a buffer in front of each early leaf, 215 in the
+  first round of `shaper_route_18`, whose final report then read setup
+  -336.9 ps (TNS -135.3 ns; -48.2 ps after the first round of
+  `shaper_route_15`), which the next two rounds repaired.
 
 ## Use
 
