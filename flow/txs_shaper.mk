@@ -206,12 +206,12 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 # final report run again. On a copy of run shaper_route_8 the router's
 # passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
 SHAPER_ECO_LATER = 2 3 4
-$(SHAPER)/6_final.inputs: $(SHAPER)/6_0_fill.odb FORCE
+$(SHAPER)/6_rounds.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
 		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
 		$(SHAPER_FLOW)/clock_split.tcl $(SHAPER_FLOW)/clock_balance.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 1 $(SHAPER_ECO_LATER))
 
-$(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
+$(SHAPER)/6_rounds.odb: $(SHAPER)/6_rounds.inputs
 	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
 	cp $(SHAPER)/6_0_fill.sdc $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
 	cp $(SHAPER)/6_0_fill.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
@@ -243,6 +243,35 @@ $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 		cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_$$round.rpt && \
 		$(SHAPER_ROUTE_ORFS) do-6_report || exit 1; \
 	done
+	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_rounds.sdc
+	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_rounds.spef
+	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $@
+
+# closing round and clock trim
+# The closing round (eco_close.tcl) buffers the nets that the rounds left
+# over or near the slew limit along their routed paths, and narrows the link
+# registers' lead; the clock trim (clock_trim.tcl) then sets the partition
+# pins' tails and column heads by threshold voltage alone, on the closing
+# round's extracted parasitics, which such a swap keeps. Each is followed by
+# the final report, which extracts again.
+$(SHAPER)/6_final.inputs: $(SHAPER)/6_rounds.odb FORCE
+	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_rounds.sdc $(SHAPER)/6_rounds.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
+		$(SHAPER_FLOW)/eco_close.tcl $(SHAPER_FLOW)/clock_trim.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/buffer.tcl \
+		$(SHAPER_FLOW)/clock_balance.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
+
+$(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
+	cp $(SHAPER)/6_rounds.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	cp $(SHAPER)/6_rounds.sdc $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(SHAPER)/6_rounds.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
+	rm -f $(SHAPER)/reports/6_close.rpt $(SHAPER)/reports/6_trim.rpt
+	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+		run RUN_SCRIPT=$(SHAPER_FLOW)/eco_close.tcl RUN_LOG_NAME_STEM=6_close
+	cp $(SHAPER_ORFS_REPORTS)/6_close.rpt $(SHAPER)/reports/6_close.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
+	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	$(SHAPER_ROUTE_ORFS) run RUN_SCRIPT=$(SHAPER_FLOW)/clock_trim.tcl RUN_LOG_NAME_STEM=6_trim
+	cp $(SHAPER_ORFS_REPORTS)/6_trim.rpt $(SHAPER)/reports/6_trim.rpt
+	$(SHAPER_ROUTE_ORFS) do-6_report
 	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
 	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
 	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef

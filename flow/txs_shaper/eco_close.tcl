@@ -1,0 +1,321 @@
+# closing round on the routed database
+# After the repair rounds (eco.tcl) of run shaper_route_18, sign-off found
+# slew over the 320 ps limit on 56 pins at SS, and 101 more pins lay within
+# 20 ps of it, on the final report's extracted parasitics (read from that
+# run's database, slow and fast corners):
+#   - repair_design's repeaters on u_out's nets from the north and south
+#     bands to the east strip (BUFx12f, about 80 um across and 90 um up or
+#     down, one load each, 0.33 to 0.45 ns at the load), which the rounds'
+#     detour pass left for their setup slack (53 to 178 ps, against its rule
+#     of 100 ps a buffer);
+#   - scan flops (SDFHx1 to x4) whose QN drives a gate or the next SI 70 um
+#     or more away across a column of partitions (0.59 ns at
+#     u_return/ret_data[433]/SI), and u_window's load_slew buffers (BUFx16f)
+#     driving 85 to 105 um into the partition columns;
+#   - partition outputs driving 85 um to u_return's capture registers.
+# The rounds estimate each net that they change as a straight line, and
+# each round's own repairs leave nets that only the next round sees routed.
+# This round changes only what it must, on the extracted parasitics of the
+# last round, with no repair_design or repair_timing after it:
+#   1. the link registers' lead is narrowed (see below);
+#   2. the rounds' detour pass (detour_buffers.tcl) runs as in a round;
+#   3. every other net with a load whose slew, at either corner, is over
+#      close_slew gets buffers along its routed path from the driver to its
+#      far loads, one every close_step of path (at least one), each moved
+#      along the path off the partitions. Splitting a wire that its RC
+#      dominates cuts its delay too: on a wire of length L the Elmore delay
+#      goes with L^2, so two halves and a buffer cost less than the whole
+#      once the wire delay is larger than twice the buffer's. A net is left
+#      only where the driver's setup slack is under close_slack per buffer.
+# New and resized cells are legalized around locked neighbours and their
+# nets routed again, as in a round.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set close_slew 300.0
+set close_step [ord::microns_to_dbu 150]
+set close_slack 30.0
+set close_cell BUFx8_ASAP7_75t_R
+
+set report [open $::env(REPORTS_DIR)/6_close.rpt w]
+proc close_line { text } {
+  puts $text
+  puts $::close_report $text
+}
+set close_report $report
+close_line [format "close: before setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# cells as routed
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# 1. the link registers' lead
+# The west strip's registers (u_link) lead the partitions' register mean by
+# 20 ps by design (cts_repair.tcl). In run shaper_route_18 they reached the
+# skew check's earliest early arrival (388.6 ps), 20 ps ahead of the rest
+# of the top, and the skew across both levels was 115.3 ps (limit 100). The
+# same run's slack left room for less: the link registers' launch setup
+# 35.0 ps at SS, the hold of their inputs 20.3 ps at FF. Here the delay
+# buffer behind the west strip's tap takes the size, of a set, that brings
+# the strip's mean nearest to a lead of close_lead ps. A smaller buffer
+# stands on the same place; its two nets are routed again.
+set close_lead 10.0
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
+set latency [clock_balance_read $::env(TXS_PARTITION_LATENCY)]
+proc close_group_mean { tap } {
+  set leaves [clock_balance_leaves [[$tap findITerm Y] getNet] {}]
+  set times {}
+  dict for {leaf registers} $leaves {
+    set times [concat $times [lmap pin $registers {clock_balance_arrival $pin}]]
+  }
+  return [clock_balance_mean $times]
+}
+set tap [$block findInst clk_tap_west_strip]
+set delay [$block findInst clk_delay_west_strip_0]
+if { $tap eq "NULL" || $delay eq "NULL" } {
+  error "close: no clk_tap_west_strip or clk_delay_west_strip_0"
+}
+set target [expr {[clock_balance_mean [dict values [clock_balance_pins]]] + $latency - $close_lead}]
+set original [[$delay getMaster] getName]
+set best $original
+set best_gap [expr {abs([close_group_mean $tap] - $target)}]
+close_line [format "close: west strip mean %.1f ps, target %.1f ps (lead %.1f ps), delay buffer %s" \
+  [close_group_mean $tap] $target $close_lead $original]
+$delay setDoNotTouch 0
+foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
+  set cell ${size}_ASAP7_75t_R
+  replace_cell [$delay getName] $cell
+  sta::worst_slack_cmd max
+  set mean [close_group_mean $tap]
+  close_line [format "close: delay buffer %s, west strip mean %.1f ps" $cell $mean]
+  if { abs($mean - $target) < $best_gap - 0.5 } {
+    set best $cell
+    set best_gap [expr {abs($mean - $target)}]
+  }
+}
+replace_cell [$delay getName] $best
+$delay setDoNotTouch 1
+$delay setPlacementStatus PLACED
+sta::worst_slack_cmd max
+close_line [format "close: delay buffer %s to %s, west strip mean %.1f ps" $original $best [close_group_mean $tap]]
+
+# 2. the rounds' detour pass
+source [file join [file dirname [info script]] detour_buffers.tcl]
+set detoured [lmap plan $detour_plans {lindex $plan 0}]
+close_line "close: detour pass, $detour_inserted buffers on [llength $detour_plans] nets"
+
+# 3. nets with a load over close_slew
+# The slews are read on every net first, before any change: a changed net's
+# parasitics are estimates from then on.
+set close_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } continue
+  if { [llength [$net getBTerms]] || [lsearch -exact $detoured [$net getName]] >= 0 } continue
+  set driver NULL
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin ne "" && $pin ne "NULL" } {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if { $driver eq "NULL" } continue
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if { $pin ne "" && $pin ne "NULL" } {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set slack [get_property $pin slack_max]
+  } else {
+    set slack INF
+  }
+  if { $worst > $close_slew } {
+    lappend close_nets [list $net $driver $worst $slack]
+  }
+}
+close_line "close: [llength $close_nets] nets with a pin over $close_slew ps"
+
+set close_master [[ord::get_db] findMaster $close_cell]
+set close_inserted 0
+set close_left 0
+set close_index 0
+foreach entry $close_nets {
+  lassign $entry net driver worst slack
+  lassign [$driver getAvgXY] found dx dy
+  if { !$found } {
+    close_line "close: [$net getName] left, no place for its driver"
+    incr close_left
+    continue
+  }
+  # the far loads: those within 20 um of the farthest
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    lassign [$iterm getAvgXY] found lx ly
+    if { !$found } continue
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if { $distance > $far_distance } {
+      set far_distance $distance
+      set fx $lx
+      set fy $ly
+    }
+  }
+  if { $far_distance < 0 } {
+    close_line "close: [$net getName] left, no place for its loads"
+    incr close_left
+    continue
+  }
+  set cluster {}
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    lassign [$iterm getAvgXY] found lx ly
+    if { !$found } continue
+    if { abs($lx - $fx) + abs($ly - $fy) <= $detour_cluster } {
+      lappend cluster $iterm
+      incr sx $lx
+      incr sy $ly
+    }
+  }
+  set cx [expr {$sx / [llength $cluster]}]
+  set cy [expr {$sy / [llength $cluster]}]
+  set edges [detour_graph [$net getWire]]
+  set path [detour_path $edges [detour_nearest $edges $dx $dy] [detour_nearest $edges $cx $cy]]
+  if { [llength $path] < 2 } {
+    close_line "close: [$net getName] left, no routed path from its driver to its far loads"
+    incr close_left
+    continue
+  }
+  set length [detour_length $path]
+  set count [expr {max(1, int(ceil(double($length) / $close_step)) - 1)}]
+  if { [string is double -strict $slack] && $slack < $close_slack * $count } {
+    close_line [format "close: %s left, %.1f ps of slew, %.1f ps of setup slack for %d buffers" \
+      [$net getName] $worst $slack $count]
+    incr close_left
+    continue
+  }
+  set places {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set target [expr {$length * $index / ($count + 1)}]
+    set place ""
+    for { set shift 0 } { $shift < $length } { incr shift [ord::microns_to_dbu 1] } {
+      foreach distance [list [expr {$target + $shift}] [expr {$target - $shift}]] {
+        if { $distance < 0 || $distance > $length } continue
+        set point [detour_at $path $distance]
+        if { ![detour_on_partition {*}$point] } {
+          set place $point
+          break
+        }
+      }
+      if { $place ne "" } break
+    }
+    if { $place ne "" } {
+      lappend places $place
+    }
+  }
+  if { [llength $places] == 0 } {
+    close_line "close: [$net getName] left, its path lies on the partitions"
+    incr close_left
+    continue
+  }
+  # from the loads back to the driver, so that each buffer drives the next
+  set moving $cluster
+  for { set index [expr {[llength $places] - 1}] } { $index >= 0 } { incr index -1 } {
+    while { [$block findInst close_$close_index] ne "NULL" || [$block findNet close_${close_index}_out] ne "NULL" } {
+      incr close_index
+    }
+    set inst [place_buffer close_$close_index $close_master {*}[lindex $places $index] $moving $net]
+    set moving [list [$inst findITerm A]]
+    incr close_index
+    incr close_inserted
+  }
+  close_line [format "close: %s, %.1f ps of slew, routed %.1f um to %d far loads, %d buffers, %.1f ps of setup slack" \
+    [$net getName] $worst [ord::dbu_to_microns $length] [llength $cluster] [llength $places] \
+    [expr {[string is double -strict $slack] ? $slack : 1e9}]]
+}
+close_line "close: $close_inserted buffers, $close_left nets left"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# a second pass moves neighbours of grown cells too (see eco.tcl)
+detailed_placement
+check_placement -verbose
+sta::worst_slack_cmd max
+close_line [format "close: estimated setup %.1f ps, hold %.1f ps (changed nets as straight lines)" \
+  [worst_slack -max] [worst_slack -min]]
+
+# wires to changed cells, and the clock's port net (see eco.tcl)
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { [dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] eq $now } continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_close_drc.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+# global_connect passes over dont_touch cells, so the hold is lifted around it
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+close_line "close: $changed new or changed cells, [dict size $nets] nets routed again"
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
