@@ -157,6 +157,40 @@ foreach net [$block getNets] {
 }
 close_line "close: [llength $close_nets] nets with a pin over $close_slew ps"
 
+# The router may reach a pin at several points and join them through the
+# pin's own shape, so that the wire's graph falls into parts that meet only
+# there: in a trial on run shaper_route_18's database 32 of 120 nets, among
+# them the worst (u_return/_0777_, 0.594 ns at u_return/ret_data[433]/SI),
+# had no path in the graph from the point nearest their driver to their far
+# loads. The path starts instead at the point nearest the driver among
+# those joined by wire to the far loads.
+proc close_nearest_joined { edges to x y } {
+  set joined [dict create $to 1]
+  set open [list $to]
+  while { [llength $open] } {
+    set point [lindex $open end]
+    set open [lrange $open 0 end-1]
+    foreach edge [dict get $edges $point] {
+      set next [lindex $edge 0]
+      if { ![dict exists $joined $next] } {
+        dict set joined $next 1
+        lappend open $next
+      }
+    }
+  }
+  set best ""
+  set best_distance 0
+  foreach point [dict keys $joined] {
+    lassign [split $point ,] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set close_master [[ord::get_db] findMaster $close_cell]
 set close_inserted 0
 set close_left 0
@@ -203,7 +237,8 @@ foreach entry $close_nets {
   set cx [expr {$sx / [llength $cluster]}]
   set cy [expr {$sy / [llength $cluster]}]
   set edges [detour_graph [$net getWire]]
-  set path [detour_path $edges [detour_nearest $edges $dx $dy] [detour_nearest $edges $cx $cy]]
+  set to [detour_nearest $edges $cx $cy]
+  set path [detour_path $edges [close_nearest_joined $edges $to $dx $dy] $to]
   if { [llength $path] < 2 } {
     close_line "close: [$net getName] left, no routed path from its driver to its far loads"
     incr close_left
