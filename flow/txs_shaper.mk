@@ -208,7 +208,7 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 SHAPER_ECO_LATER = 2 3 4
 $(SHAPER)/6_rounds.inputs: $(SHAPER)/6_0_fill.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
+		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/eco_lib.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
 		$(SHAPER_FLOW)/clock_split.tcl $(SHAPER_FLOW)/clock_balance.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 1 $(SHAPER_ECO_LATER))
 
 $(SHAPER)/6_rounds.odb: $(SHAPER)/6_rounds.inputs
@@ -256,7 +256,7 @@ $(SHAPER)/6_rounds.odb: $(SHAPER)/6_rounds.inputs
 # the final report, which extracts again.
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_rounds.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_rounds.sdc $(SHAPER)/6_rounds.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco_close.tcl $(SHAPER_FLOW)/clock_trim.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/buffer.tcl \
+		$(SHAPER_FLOW)/eco_close.tcl $(SHAPER_FLOW)/eco_lib.tcl $(SHAPER_FLOW)/clock_trim.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/buffer.tcl \
 		$(SHAPER_FLOW)/clock_balance.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs

@@ -121,17 +121,9 @@ proc clock_balance_leaves { net leaves } {
   return $leaves
 }
 
-proc clock_balance_run {} {
+# the partition pins' tail buffers and the column heads that drive them
+proc clock_balance_branch_drivers {} {
   set block [ord::get_db_block]
-  set latency [clock_balance_read $::env(TXS_PARTITION_LATENCY)]
-
-  # partition pins
-  # The tails and the column heads that drive them take the cell, of a set
-  # of sizes and threshold voltages, that narrows the pins' spread the most,
-  # one buffer at a time, for a few passes. A swap keeps every net as
-  # routed, so the extracted parasitics still hold and each trial is timed
-  # exactly; a larger tail is faster itself but loads its head more, which
-  # also drives the column's other pin, so sizes are tried both ways.
   set drivers {}
   foreach pin [dict keys [clock_balance_pins]] {
     set partition [lindex [split $pin /] 0]
@@ -147,6 +139,49 @@ proc clock_balance_run {} {
       lappend drivers $head
     }
   }
+  return $drivers
+}
+
+# the cell, of a list, that scores best for one buffer of a partition
+# pin's branch, tried in turn; the buffer keeps it, held (dont_touch). A
+# swap is kept for 0.2 ps of score, or for a twentieth less of the squares
+# at the same score, so that changes that gain nothing leave the routed
+# nets alone. Returns the cell and its score.
+proc clock_balance_choose { inst cells start score } {
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_score $score
+  $inst setDoNotTouch 0
+  foreach cell $cells {
+    if { $cell eq $original || [[ord::get_db] findMaster $cell] eq "NULL" } {
+      continue
+    }
+    replace_cell [$inst getName] $cell
+    set trial [clock_balance_score [clock_balance_pins] $start]
+    if { [lindex $trial 0] < [lindex $best_score 0] - 0.2
+         || (abs([lindex $trial 0] - [lindex $best_score 0]) <= 0.05
+             && [lindex $trial 1] < 0.95 * [lindex $best_score 1]) } {
+      set best $cell
+      set best_score $trial
+    }
+  }
+  replace_cell [$inst getName] $best
+  $inst setDoNotTouch 1
+  return [list $best $best_score]
+}
+
+proc clock_balance_run {} {
+  set block [ord::get_db_block]
+  set latency [clock_balance_read $::env(TXS_PARTITION_LATENCY)]
+
+  # partition pins
+  # The tails and the column heads that drive them take the cell, of a set
+  # of sizes and threshold voltages, that narrows the pins' spread the most,
+  # one buffer at a time, for a few passes. A swap keeps every net as
+  # routed, so the extracted parasitics still hold and each trial is timed
+  # exactly; a larger tail is faster itself but loads its head more, which
+  # also drives the column's other pin, so sizes are tried both ways.
+  set drivers [clock_balance_branch_drivers]
   set resized {}
   set arrivals [clock_balance_pins]
   set start [clock_balance_mean [dict values $arrivals]]
@@ -155,32 +190,15 @@ proc clock_balance_run {} {
     [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [lindex $score 2]]
   for { set pass 0 } { $pass < 2 && [lindex $score 2] > $::clock_balance_pin } { incr pass } {
     set improved 0
+    set cells {}
+    foreach size $::clock_balance_sizes {
+      foreach flavour {R L SL} {
+        lappend cells ${size}_ASAP7_75t_$flavour
+      }
+    }
     foreach inst $drivers {
       set original [[$inst getMaster] getName]
-      set best $original
-      set best_score $score
-      $inst setDoNotTouch 0
-      foreach size $::clock_balance_sizes {
-        foreach flavour {R L SL} {
-          set cell ${size}_ASAP7_75t_$flavour
-          if { $cell eq $original || [[ord::get_db] findMaster $cell] eq "NULL" } {
-            continue
-          }
-          replace_cell [$inst getName] $cell
-          set trial [clock_balance_score [clock_balance_pins] $start]
-          # a swap is kept for 0.2 ps of score, or for a twentieth less of
-          # the squares at the same score, so that changes that gain nothing
-          # leave the routed nets alone
-          if { [lindex $trial 0] < [lindex $best_score 0] - 0.2
-               || (abs([lindex $trial 0] - [lindex $best_score 0]) <= 0.05
-                   && [lindex $trial 1] < 0.95 * [lindex $best_score 1]) } {
-            set best $cell
-            set best_score $trial
-          }
-        }
-      }
-      replace_cell [$inst getName] $best
-      $inst setDoNotTouch 1
+      lassign [clock_balance_choose $inst $cells $start $score] best best_score
       if { $best ne $original } {
         set improved 1
         set score $best_score

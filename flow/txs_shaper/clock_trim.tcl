@@ -10,37 +10,21 @@
 # each trial here is timed exactly. On that run's database one flavour step
 # of a partition pin's tail or column head moved its pins by 6.5 to 29.1 ps
 # (u_preeq_4's tail R to L: -12.7 ps).
-# The tails and column heads take, one buffer at a time for a few passes,
-# the flavour that narrows the pins' spread the most, scored as the repair
-# rounds score sizes and flavours (clock_balance_score: the spread, with
-# half of any rise of the mean). Nothing is placed or routed; the final
-# report extracts again.
+# The tails and column heads take, one buffer at a time for up to three
+# passes, the flavour that narrows the pins' spread the most, chosen as the
+# repair rounds choose sizes and flavours (clock_balance_choose: the
+# spread, with half of any rise of the mean). Nothing is placed or routed;
+# the final report extracts again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
+eco_load
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set report [open $::env(REPORTS_DIR)/6_trim.rpt w]
-set drivers {}
-foreach pin [dict keys [clock_balance_pins]] {
-  set partition [lindex [split $pin /] 0]
-  set tail [$block findInst clk_branch_$partition]
-  if { $tail eq "NULL" } {
-    error "clock trim: no tail buffer clk_branch_$partition"
-  }
-  set head [clock_balance_driver [[$tail findITerm A] getNet]]
-  foreach inst [list $tail $head] {
-    if { $inst ne "NULL" && [lsearch $drivers $inst] < 0 } {
-      lappend drivers $inst
-    }
-  }
-}
+set drivers [clock_balance_branch_drivers]
 set arrivals [clock_balance_pins]
 set start [clock_balance_mean [dict values $arrivals]]
 set score [clock_balance_score $arrivals $start]
@@ -55,21 +39,8 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     if { ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $original -> size flavour] } {
       error "clock trim: [$inst getName] is a $original, of no known flavour"
     }
-    set best $original
-    set best_score $score
-    $inst setDoNotTouch 0
-    foreach flavour {R L SL} {
-      set cell ${size}_ASAP7_75t_$flavour
-      if { $cell eq $original } continue
-      replace_cell [$inst getName] $cell
-      set trial [clock_balance_score [clock_balance_pins] $start]
-      if { [lindex $trial 0] < [lindex $best_score 0] - 0.2 } {
-        set best $cell
-        set best_score $trial
-      }
-    }
-    replace_cell [$inst getName] $best
-    $inst setDoNotTouch 1
+    lassign [clock_balance_choose $inst [lmap flavour {R L SL} {expr {"${size}_ASAP7_75t_$flavour"}}] \
+      $start $score] best best_score
     if { $best ne $original } {
       set improved 1
       set score $best_score
@@ -89,16 +60,6 @@ dict for {pin time} $arrivals {
   puts $report [format "clock trim: %s %.1f ps" $pin $time]
 }
 close $report
-# supplies of the swapped cells; global_connect passes over dont_touch cells
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+# supplies of the swapped cells
+eco_connect_supplies
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

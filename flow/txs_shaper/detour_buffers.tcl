@@ -174,6 +174,49 @@ proc detour_length {path} {
   return $total
 }
 
+# count places evenly along a path, each moved to the nearest point of the
+# path, in either direction, that lies off the partitions
+proc detour_places {path path_length count} {
+  set places {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set target [expr {$path_length * $index / ($count + 1)}]
+    set place ""
+    for {set shift 0} {$shift < $path_length} {incr shift [ord::microns_to_dbu 1]} {
+      foreach distance [list [expr {$target + $shift}] [expr {$target - $shift}]] {
+        if {$distance < 0 || $distance > $path_length} continue
+        set point [detour_at $path $distance]
+        if {![detour_on_partition {*}$point]} {
+          set place $point
+          break
+        }
+      }
+      if {$place ne ""} break
+    }
+    if {$place ne ""} {
+      lappend places $place
+    }
+  }
+  return $places
+}
+
+# buffers of one master at the places, from the loads back to the driver,
+# so that each drives the one after it; named stem_N with the lowest free
+# N, by the database's own calls, since insert_buffer stopped with a
+# segmentation fault in its instance naming on this hierarchical netlist
+proc detour_chain {stem master places loads net} {
+  set block [ord::get_db_block]
+  set index 0
+  set moving $loads
+  for {set place [expr {[llength $places] - 1}]} {$place >= 0} {incr place -1} {
+    lassign [lindex $places $place] x y
+    while {[$block findInst ${stem}_$index] ne "NULL" || [$block findNet ${stem}_${index}_out] ne "NULL"} {
+      incr index
+    }
+    set inst [place_buffer ${stem}_$index $master $x $y $moving $net]
+    set moving [list [$inst findITerm A]]
+  }
+}
+
 # the nets, their paths and the buffers' places
 set detour_plans {}
 foreach net [$block getNets] {
@@ -248,26 +291,7 @@ foreach net [$block getNets] {
   set path_length [detour_length $path]
   if {!$over_limit && ($path_length < $detour_min || $path_length < $detour_ratio * $span)} continue
   set count [expr {int(ceil(double($path_length) / $detour_step)) - 1}]
-  set places {}
-  for {set index 1} {$index <= $count} {incr index} {
-    set target [expr {$path_length * $index / ($count + 1)}]
-    # off the partitions: the nearest place along the path in either direction
-    set place ""
-    for {set shift 0} {$shift < $path_length} {incr shift [ord::microns_to_dbu 1]} {
-      foreach distance [list [expr {$target + $shift}] [expr {$target - $shift}]] {
-        if {$distance < 0 || $distance > $path_length} continue
-        set point [detour_at $path $distance]
-        if {![detour_on_partition {*}$point]} {
-          set place $point
-          break
-        }
-      }
-      if {$place ne ""} break
-    }
-    if {$place ne ""} {
-      lappend places $place
-    }
-  }
+  set places [detour_places $path $path_length $count]
   set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set slack [get_property $driver_pin slack_max]
   if {$slack < $detour_slack * [llength $places] && ($slew < $detour_slew_always || $slack < 0)} {
@@ -280,29 +304,15 @@ foreach net [$block getNets] {
   }
 }
 
-# insertion, from the loads back to the driver, so that each buffer drives
-# the one after it; the database's own calls, since insert_buffer stopped
-# with a segmentation fault in its instance naming on this hierarchical
-# netlist
+# insertion; names run on past those of an earlier repair round
 set detour_master [[ord::get_db] findMaster $detour_cell]
 set detour_inserted 0
-set detour_index 0
 foreach plan $detour_plans {
   lassign $plan name span path_length places cluster
   set net [$block findNet $name]
-  set moving [lmap entry $cluster {[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]}]
-  for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
-    lassign [lindex $places $index] x y
-    # names run on past those of an earlier repair round
-    while {[$block findInst detour_$detour_index] ne "NULL" || [$block findNet detour_${detour_index}_out] ne "NULL"} {
-      incr detour_index
-    }
-    set buffer_name detour_$detour_index
-    incr detour_index
-    set inst [place_buffer $buffer_name $detour_master $x $y $moving $net]
-    set moving [list [$inst findITerm A]]
-    incr detour_inserted
-  }
+  set loads [lmap entry $cluster {[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]}]
+  detour_chain detour $detour_master $places $loads $net
+  incr detour_inserted [llength $places]
   puts [format "detour buffers: %s, pins %.1f um apart, routed %.1f um, %d buffers" $name \
     [ord::dbu_to_microns $span] [ord::dbu_to_microns $path_length] [llength $places]]
 }

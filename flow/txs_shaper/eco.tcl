@@ -1,8 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
+eco_load
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_summary { label } {
   set line [format "eco: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label \
@@ -11,34 +10,15 @@ proc eco_summary { label } {
   return $line
 }
 
-# extracted parasitics
-# The final report's SPEF of this database is read for each corner.
-# Extraction in this session stopped with a segmentation fault at the next
-# command, so the report after the repair comes from the final report again.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts $report [eco_summary before]
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# cells as routed
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set cells [eco_cells_as_routed]
 
 # repair
-# unchanged cells are locked during legalization so that only new and
-# resized cells move
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock_placed]
 # the clock's non-default rule is taken off every net: in the trial on run
 # shaper_route_8 the router, reworking wires round the changed nets, left
 # three nets of that rule open (clk, clk_trunk_0_out, clk_head_east_strip_out)
@@ -94,77 +74,21 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 if { [catch { repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -allow_setup_violations } message] } {
   puts "eco: hold repair stopped: $message"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $locked
 
-# a resized cell that grew can overlap a locked neighbour, which the first
-# pass does not move: the trial on run shaper_route_8 left 130 overlaps,
-# found by sign-off's placement check, so a second pass moves neighbours too
-detailed_placement
-check_placement -verbose
-
-# wires to changed cells
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] eq $now } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-# The clock's port net is routed again as well: on the repair round's trial
-# on run shaper_route_8 the router, working around the changed nets, left
-# clk's wire without its M5 segment to the port (a path of one point), and
-# the final report stopped on its SPEF (ODB-0395 cannot order clk, STA-1670).
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-    dict set nets [$net getName] $net
-  }
-}
-# leaf nets that the clock split took pins from
+# wires to changed cells, the clock's port net, and the leaf nets that the
+# clock split took pins from
+lassign [eco_changed_nets $cells] changed nets
 foreach net $::clock_split_nets {
   dict set nets [$net getName] $net
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_destroy_wires $nets
 puts "eco: $changed new or changed cells, [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
+eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
-# global_connect passes over dont_touch cells (the tree's delay buffers and
-# the budget hold's stages), so the hold is lifted around it
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+eco_connect_supplies
 
 puts $report "eco: $changed new or changed cells, [dict size $nets] nets routed again"
 close $report

@@ -31,13 +31,9 @@
 # nets routed again, as in a round.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
+eco_load
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 
 set close_slew 300.0
 set close_step [ord::microns_to_dbu 150]
@@ -52,20 +48,9 @@ proc close_line { text } {
 set close_report $report
 close_line [format "close: before setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# cells as routed
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
+set cells [eco_cells_as_routed]
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock_placed]
 global_route -start_incremental
 
 # 1. the link registers' lead
@@ -178,23 +163,12 @@ proc close_nearest_joined { edges to x y } {
       }
     }
   }
-  set best ""
-  set best_distance 0
-  foreach point [dict keys $joined] {
-    lassign [split $point ,] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $point
-      set best_distance $distance
-    }
-  }
-  return $best
+  return [detour_nearest $joined $x $y]
 }
 
 set close_master [[ord::get_db] findMaster $close_cell]
 set close_inserted 0
 set close_left 0
-set close_index 0
 foreach entry $close_nets {
   lassign $entry net driver worst slack
   lassign [$driver getAvgXY] found dx dy
@@ -252,105 +226,32 @@ foreach entry $close_nets {
     incr close_left
     continue
   }
-  set places {}
-  for { set index 1 } { $index <= $count } { incr index } {
-    set target [expr {$length * $index / ($count + 1)}]
-    set place ""
-    for { set shift 0 } { $shift < $length } { incr shift [ord::microns_to_dbu 1] } {
-      foreach distance [list [expr {$target + $shift}] [expr {$target - $shift}]] {
-        if { $distance < 0 || $distance > $length } continue
-        set point [detour_at $path $distance]
-        if { ![detour_on_partition {*}$point] } {
-          set place $point
-          break
-        }
-      }
-      if { $place ne "" } break
-    }
-    if { $place ne "" } {
-      lappend places $place
-    }
-  }
+  set places [detour_places $path $length $count]
   if { [llength $places] == 0 } {
     close_line "close: [$net getName] left, its path lies on the partitions"
     incr close_left
     continue
   }
-  # from the loads back to the driver, so that each buffer drives the next
-  set moving $cluster
-  for { set index [expr {[llength $places] - 1}] } { $index >= 0 } { incr index -1 } {
-    while { [$block findInst close_$close_index] ne "NULL" || [$block findNet close_${close_index}_out] ne "NULL" } {
-      incr close_index
-    }
-    set inst [place_buffer close_$close_index $close_master {*}[lindex $places $index] $moving $net]
-    set moving [list [$inst findITerm A]]
-    incr close_index
-    incr close_inserted
-  }
+  detour_chain close $close_master $places $cluster $net
+  incr close_inserted [llength $places]
   close_line [format "close: %s, %.1f ps of slew, routed %.1f um to %d far loads, %d buffers, %.1f ps of setup slack" \
     [$net getName] $worst [ord::dbu_to_microns $length] [llength $cluster] [llength $places] \
     [expr {[string is double -strict $slack] ? $slack : 1e9}]]
 }
 close_line "close: $close_inserted buffers, $close_left nets left"
 
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# a second pass moves neighbours of grown cells too (see eco.tcl)
-detailed_placement
-check_placement -verbose
+eco_legalize $locked
 sta::worst_slack_cmd max
 close_line [format "close: estimated setup %.1f ps, hold %.1f ps (changed nets as straight lines)" \
   [worst_slack -max] [worst_slack -min]]
 
-# wires to changed cells, and the clock's port net (see eco.tcl)
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] eq $now } continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-    dict set nets [$net getName] $net
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+# wires to changed cells and the clock's port net
+lassign [eco_changed_nets $cells] changed nets
+eco_destroy_wires $nets
 global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_close_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
+eco_detailed_route $::env(REPORTS_DIR)/6_close_drc.rpt
 filler_placement $::env(FILL_CELLS)
-# global_connect passes over dont_touch cells, so the hold is lifted around it
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+eco_connect_supplies
 close_line "close: $changed new or changed cells, [dict size $nets] nets routed again"
 close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
