@@ -254,21 +254,28 @@ $(SHAPER)/6_rounds.odb: $(SHAPER)/6_rounds.inputs
 # pins' tails and column heads by threshold voltage alone, on the closing
 # round's extracted parasitics, which such a swap keeps. Each is followed by
 # the final report, which extracts again.
+# In run shaper_route_19 one pass left slew over the limit on 5 pins, on a
+# net that it had buffered (close_33/A, 0.365 ns) and on nets that its
+# routing had moved (0.321 to 0.326 ns), so a second pass follows.
+SHAPER_CLOSE_PASSES = 1 2
 $(SHAPER)/6_final.inputs: $(SHAPER)/6_rounds.odb FORCE
 	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_rounds.sdc $(SHAPER)/6_rounds.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
 		$(SHAPER_FLOW)/eco_close.tcl $(SHAPER_FLOW)/eco_lib.tcl $(SHAPER_FLOW)/clock_trim.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/buffer.tcl \
-		$(SHAPER_FLOW)/clock_balance.tcl <(echo passes $(SHAPER_ROUTE_PASSES))
+		$(SHAPER_FLOW)/clock_balance.tcl <(echo passes $(SHAPER_ROUTE_PASSES) closing $(SHAPER_CLOSE_PASSES))
 
 $(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
 	cp $(SHAPER)/6_rounds.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
 	cp $(SHAPER)/6_rounds.sdc $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
 	cp $(SHAPER)/6_rounds.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
-	rm -f $(SHAPER)/reports/6_close.rpt $(SHAPER)/reports/6_trim.rpt
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-		run RUN_SCRIPT=$(SHAPER_FLOW)/eco_close.tcl RUN_LOG_NAME_STEM=6_close
-	cp $(SHAPER_ORFS_REPORTS)/6_close.rpt $(SHAPER)/reports/6_close.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
-	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	rm -f $(SHAPER)/reports/6_close_*.rpt $(SHAPER)/reports/6_trim.rpt
+	for pass in $(SHAPER_CLOSE_PASSES); do \
+		TXS_CLOSE_PASS=$$pass $(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) \
+			DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
+			run RUN_SCRIPT=$(SHAPER_FLOW)/eco_close.tcl RUN_LOG_NAME_STEM=6_close_$$pass && \
+		cp $(SHAPER_ORFS_REPORTS)/6_close.rpt $(SHAPER)/reports/6_close_$$pass.rpt && \
+		$(SHAPER_ROUTE_ORFS) do-6_report && \
+		cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb || exit 1; \
+	done
 	$(SHAPER_ROUTE_ORFS) run RUN_SCRIPT=$(SHAPER_FLOW)/clock_trim.tcl RUN_LOG_NAME_STEM=6_trim
 	cp $(SHAPER_ORFS_REPORTS)/6_trim.rpt $(SHAPER)/reports/6_trim.rpt
 	$(SHAPER_ROUTE_ORFS) do-6_report

@@ -17,9 +17,12 @@
 # each round's own repairs leave nets that only the next round sees routed.
 # This round changes only what it must, on the extracted parasitics of the
 # last round, with no repair_design or repair_timing after it:
-#   1. the link registers' lead is narrowed (see below);
-#   2. the rounds' detour pass (detour_buffers.tcl) runs as in a round;
-#   3. every other net with a load whose slew, at either corner, is over
+#   1. the link registers' lead is narrowed (see below; first pass only);
+#   2. the buffers on the paths from named partition ports take the size
+#      and threshold voltage that give their endpoints the most setup slack
+#      (see below; first pass only);
+#   3. the rounds' detour pass (detour_buffers.tcl) runs as in a round;
+#   4. every other net with a load whose slew, at either corner, is over
 #      close_slew gets buffers along its routed path from the driver to its
 #      far loads, one every close_step of path (at least one), each moved
 #      along the path off the partitions. Splitting a wire that its RC
@@ -27,8 +30,11 @@
 #      goes with L^2, so two halves and a buffer cost less than the whole
 #      once the wire delay is larger than twice the buffer's. A net is left
 #      only where the driver's setup slack is under close_slack per buffer.
+# In run shaper_route_19 one pass of steps 1, 3 and 4 buffered 120 nets
+# (125 buffers), and sign-off found slew over the limit on 5 pins (from 56).
 # New and resized cells are legalized around locked neighbours and their
-# nets routed again, as in a round.
+# nets routed again, as in a round. The round runs in passes
+# (TXS_CLOSE_PASS), each on the final report of the one before.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -39,6 +45,7 @@ set close_slew 300.0
 set close_step [ord::microns_to_dbu 150]
 set close_slack 30.0
 set close_cell BUFx8_ASAP7_75t_R
+set close_pass [expr {[info exists ::env(TXS_CLOSE_PASS)] ? $::env(TXS_CLOSE_PASS) : 1}]
 
 set report [open $::env(REPORTS_DIR)/6_close.rpt w]
 proc close_line { text } {
@@ -46,6 +53,7 @@ proc close_line { text } {
   puts $::close_report $text
 }
 set close_report $report
+close_line [format "close: pass %d" $close_pass]
 close_line [format "close: before setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 set cells [eco_cells_as_routed]
@@ -63,10 +71,12 @@ global_route -start_incremental
 # buffer behind the west strip's tap takes the size, of a set, that brings
 # the strip's mean nearest to a lead of close_lead ps. A smaller buffer
 # stands on the same place; its two nets are routed again.
+# In run shaper_route_19 the BUFx12 went to a BUFx2 (strip mean 421.5 to
+# 428.8 ps, extracted, before routing); the earliest early arrival came to
+# 393.4 ps, and the skew to 97.8 ps.
 set close_lead 10.0
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_balance.tcl]
-set latency [clock_balance_read $::env(TXS_PARTITION_LATENCY)]
 proc close_group_mean { tap } {
   set leaves [clock_balance_leaves [[$tap findITerm Y] getNet] {}]
   set times {}
@@ -75,41 +85,111 @@ proc close_group_mean { tap } {
   }
   return [clock_balance_mean $times]
 }
-set tap [$block findInst clk_tap_west_strip]
-set delay [$block findInst clk_delay_west_strip_0]
-if { $tap eq "NULL" || $delay eq "NULL" } {
-  error "close: no clk_tap_west_strip or clk_delay_west_strip_0"
-}
-set target [expr {[clock_balance_mean [dict values [clock_balance_pins]]] + $latency - $close_lead}]
-set original [[$delay getMaster] getName]
-set best $original
-set best_gap [expr {abs([close_group_mean $tap] - $target)}]
-close_line [format "close: west strip mean %.1f ps, target %.1f ps (lead %.1f ps), delay buffer %s" \
-  [close_group_mean $tap] $target $close_lead $original]
-$delay setDoNotTouch 0
-foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
-  set cell ${size}_ASAP7_75t_R
-  replace_cell [$delay getName] $cell
-  sta::worst_slack_cmd max
-  set mean [close_group_mean $tap]
-  close_line [format "close: delay buffer %s, west strip mean %.1f ps" $cell $mean]
-  if { abs($mean - $target) < $best_gap - 0.5 } {
-    set best $cell
-    set best_gap [expr {abs($mean - $target)}]
+proc close_lead_run { lead } {
+  set block [ord::get_db_block]
+  set latency [clock_balance_read $::env(TXS_PARTITION_LATENCY)]
+  set tap [$block findInst clk_tap_west_strip]
+  set delay [$block findInst clk_delay_west_strip_0]
+  if { $tap eq "NULL" || $delay eq "NULL" } {
+    error "close: no clk_tap_west_strip or clk_delay_west_strip_0"
   }
+  set target [expr {[clock_balance_mean [dict values [clock_balance_pins]]] + $latency - $lead}]
+  set original [[$delay getMaster] getName]
+  set best $original
+  set best_gap [expr {abs([close_group_mean $tap] - $target)}]
+  close_line [format "close: west strip mean %.1f ps, target %.1f ps (lead %.1f ps), delay buffer %s" \
+    [close_group_mean $tap] $target $lead $original]
+  $delay setDoNotTouch 0
+  foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
+    set cell ${size}_ASAP7_75t_R
+    replace_cell [$delay getName] $cell
+    sta::worst_slack_cmd max
+    set mean [close_group_mean $tap]
+    close_line [format "close: delay buffer %s, west strip mean %.1f ps" $cell $mean]
+    if { abs($mean - $target) < $best_gap - 0.5 } {
+      set best $cell
+      set best_gap [expr {abs($mean - $target)}]
+    }
+  }
+  replace_cell [$delay getName] $best
+  $delay setDoNotTouch 1
+  sta::worst_slack_cmd max
+  close_line [format "close: delay buffer %s to %s, west strip mean %.1f ps" $original $best [close_group_mean $tap]]
 }
-replace_cell [$delay getName] $best
-$delay setDoNotTouch 1
-$delay setPlacementStatus PLACED
-sta::worst_slack_cmd max
-close_line [format "close: delay buffer %s to %s, west strip mean %.1f ps" $original $best [close_group_mean $tap]]
+if { $close_pass == 1 } {
+  close_lead_run $close_lead
+}
 
-# 2. the rounds' detour pass
+# 2. port paths
+# In run shaper_route_19 the 25 ps rule (make port-slack) failed at SS only
+# on eq_clip of u_preeq_0: 311.3 ps of setup slack flat against 423.8 ps
+# alone. Each bit leaves the partition in the west column and runs about
+# 390 um round the spine's congestion to its capture register in u_return,
+# through a BUFx16f of repair_design and two BUFx8 of the detour pass, which
+# took 58 to 79 ps each at SS with 16 to 22 fF of wire (eq_clip[3]). On
+# that run's database, sized one at a time for their endpoint's slack, the
+# three took BUFx12f_SL and eq_clip[3] went from 294.7 to 412.4 ps (the
+# same parasitics; the nets are routed again here). The buffers on the
+# worst path from each named pin take, one at a time in path order, the
+# size and flavour that give the path's endpoint the most setup slack, kept
+# for 0.5 ps or more.
+set close_port_pins {u_preeq_0/eq_clip*}
+proc close_port_run { patterns } {
+  set resized 0
+  foreach pattern $patterns {
+    foreach pin [get_pins $pattern] {
+      set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+      if { [llength $ends] == 0 } {
+        error "close: no path through [get_full_name $pin]"
+      }
+      set end [lindex $ends 0]
+      set endpoint [get_property $end endpoint]
+      set before [get_property $end slack]
+      set insts {}
+      foreach point [get_property $end points] {
+        set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+        if { [lsearch $insts $inst] < 0 && [string match BUF* [[$inst getMaster] getName]] } {
+          lappend insts $inst
+        }
+      }
+      foreach inst $insts {
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_slack [get_property $endpoint slack_max]
+        foreach size {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
+          foreach flavour {R L SL} {
+            set cell ${size}_ASAP7_75t_$flavour
+            if { $cell eq $original } continue
+            replace_cell [$inst getName] $cell
+            set slack [get_property $endpoint slack_max]
+            if { $slack > $best_slack + 0.5 } {
+              set best $cell
+              set best_slack $slack
+            }
+          }
+        }
+        replace_cell [$inst getName] $best
+        if { $best ne $original } {
+          incr resized
+        }
+      }
+      close_line [format "close: %s to %s, setup %.1f ps, now %.1f ps (%s)" [get_full_name $pin] \
+        [get_full_name $endpoint] $before [get_property $endpoint slack_max] \
+        [join [lmap inst $insts {list [$inst getName] [[$inst getMaster] getName]}] ", "]]
+    }
+  }
+  close_line "close: port paths, $resized buffers resized"
+}
+if { $close_pass == 1 } {
+  close_port_run $close_port_pins
+}
+
+# 3. the rounds' detour pass
 source [file join [file dirname [info script]] detour_buffers.tcl]
 set detoured [lmap plan $detour_plans {lindex $plan 0}]
 close_line "close: detour pass, $detour_inserted buffers on [llength $detour_plans] nets"
 
-# 3. nets with a load over close_slew
+# 4. nets with a load over close_slew
 # The slews are read on every net first, before any change: a changed net's
 # parasitics are estimates from then on.
 set close_nets {}
