@@ -113,6 +113,7 @@ proc close_lead_run { lead } {
   }
   replace_cell [$delay getName] $best
   $delay setDoNotTouch 1
+  $delay setPlacementStatus PLACED
   sta::worst_slack_cmd max
   close_line [format "close: delay buffer %s to %s, west strip mean %.1f ps" $original $best [close_group_mean $tap]]
 }
@@ -170,6 +171,9 @@ proc close_port_run { patterns } {
         }
         replace_cell [$inst getName] $best
         if { $best ne $original } {
+          # legalized with the new cells, since a larger cell that stayed
+          # locked would overlap its neighbours
+          $inst setPlacementStatus PLACED
           incr resized
         }
       }
