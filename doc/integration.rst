@@ -357,4 +357,9 @@ meets setup (+30.7 ps at SS) and hold (+20.0 ps at FF), passes the clock
 checks and reads 115.3 ps of skew across both levels; its hand-off views
 give the top's clock latency, pin to mean register, as 435.1 ps at SS,
 321.9 ps at TT and 256.2 ps at FF. It was not handed off as a release
-either.
+either. Run ``shaper_route_21`` adds a closing round and a clock trim after
+the repair rounds and passes sign-off at both levels (SIGNOFF PASS, 29 checks passed at the top, commit 8038f64): setup
++7.3 ps at SS, hold +18.8 ps at FF, slew within the limit at every
+corner, 97.8 ps of skew across both levels, and the 25 ps port rule holds
+for every group; its figures are in the README and runs/shaper_closure.rst
+("Ninth round"). It is not handed off as a release either.

@@ -47,3 +47,6 @@ shaper_balance_16b,txs_shaper,shaper_route_16's first routed database,trial of t
 shaper_balance_16c,txs_shaper,shaper_route_16's first routed database,trial of the repair round's clock balance without routing (half the rise of the pins' mean counted; pins 260.6 to 263.2 ps; 215 leaf buffers; the flow of commit 2c76bb1),,,,,,,,,,shaper_closure.rst
 shaper_route_17,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 2c76bb1 with shaper_route_16's build copied in; stopped in the first repair round (budget hold measured after the round's repairs: tap_write of u_preeq_3 read 73.3 ps against about 210 ps; held delay buffers left off the supplies by global_connect),,,,,,,,,,shaper_closure.rst
 shaper_route_18,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 5131283 with shaper_route_16's build copied in (four repair rounds with the clock balance; FAIL only on the stale pending row txs_shaper:clocks) then sign-off again from a clean clone of commit 47b2367: OPEN (slew 56 pins),32163,4775,,30.7,0,,20.0,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_route_19,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 75d41dc with shaper_route_18's build copied in and its rounds' results renamed (closing round in one pass and clock trim; a first start on commit b5ab0f6 stopped in its closing round: 32 of 120 nets without a path): OPEN (slew 5 pins at SS); make clock-tree passes (97.8 ps); eq_clip of u_preeq_0 112.4 ps worse flat,32288,4797,,7.9,0,,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
+shaper_route_20,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 4963aeb (shared ECO steps) with shaper_route_18's build up to its first final report copied in; stopped after the four repair rounds (reports and 6_rounds.odb identical to shaper_route_18's),,,,,,,,,,shaper_closure.rst
+shaper_route_21,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 51bfa2d with shaper_route_20's build (closing round in two passes with the eq_clip port paths; clock trim): FAIL only on the stale pending row txs_shaper:electrical; after its removal (commit 8038f64) make signoff again in the same build: PASS at both levels; every own check passes but the overflow,32298,4799,,7.3,0,29.0,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
