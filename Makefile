@@ -229,6 +229,17 @@ handoff-txs_shaper: shaper-gds shaper-views
 signoff:
 	scripts/signoff/run_all.sh
 
+# release bars, on the build of a full sign-off run, each level in a folder
+# of its own
+.PHONY: release release-txs_preeq release-txs_shaper
+release: release-txs_preeq release-txs_shaper
+
+release-txs_preeq:
+	signoff run signoff/txs_preeq.toml --release -j 3 --out build/signoff/release_txs_preeq
+
+release-txs_shaper:
+	signoff run signoff/txs_shaper.toml --release -j 11 --out build/signoff/release_txs_shaper
+
 # continuous integration
 .PHONY: ci ci-layout
 ci:

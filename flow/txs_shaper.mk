@@ -205,24 +205,6 @@ $(SHAPER)/6_0_fill.odb: $(SHAPER)/6_0_fill.inputs
 # neighbours, their nets and the clock's port net routed again, and the
 # final report run again. On a copy of run shaper_route_8 the router's
 # passes after it left 10,545, 418, 270, 125, 112, 110 and 108 violations.
-SHAPER_ECO_LATER = 2 3 4
-$(SHAPER)/6_rounds.inputs: $(SHAPER)/6_0_fill.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_0_fill.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco.tcl $(SHAPER_FLOW)/eco_lib.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/budget_hold.tcl $(SHAPER_FLOW)/buffer.tcl \
-		$(SHAPER_FLOW)/clock_split.tcl $(SHAPER_FLOW)/clock_balance.tcl constraints/txs_budget_second.tcl <(echo passes $(SHAPER_ROUTE_PASSES) rounds 1 $(SHAPER_ECO_LATER))
-
-$(SHAPER)/6_rounds.odb: $(SHAPER)/6_rounds.inputs
-	cp $(SHAPER)/6_0_fill.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
-	cp $(SHAPER)/6_0_fill.sdc $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
-	cp $(SHAPER)/6_0_fill.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
-	@mkdir -p $(SHAPER)/reports
-	rm -f $(SHAPER)/reports/6_eco.rpt $(SHAPER_ORFS_REPORTS)/6_eco.rpt
-	TXS_ECO_ROUND=1 TXS_ECO_LAST=$(lastword 1 $(SHAPER_ECO_LATER)) \
-	$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-		run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
-# later rounds
 # In the release run of commit ab7bd84 the first round estimated setup at
 # +30.1 ps and sign-off read -159.9 ps on 124 endpoints (u_link/link_valid
 # to u_fifo's entries, through nets that the round had buffered, sized and
@@ -235,56 +217,74 @@ $(SHAPER)/6_rounds.odb: $(SHAPER)/6_rounds.inputs
 # are still over the slew limit. Every round but the last also balances the
 # clock tree on the extracted parasitics of the round before
 # (clock_balance.tcl).
-	for round in $(SHAPER_ECO_LATER); do \
-		cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb && \
-		TXS_ECO_ROUND=$$round TXS_ECO_LAST=$(lastword 1 $(SHAPER_ECO_LATER)) \
-		$(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-			run RUN_SCRIPT=$(SHAPER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round && \
-		cp $(SHAPER_ORFS_REPORTS)/6_eco.rpt $(SHAPER)/reports/6_eco_$$round.rpt && \
-		$(SHAPER_ROUTE_ORFS) do-6_report || exit 1; \
-	done
-	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_rounds.sdc
-	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_rounds.spef
-	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $@
+#
+# Each round and each closing pass is a stage of its own, with its database,
+# SDC, parasitics and reports, so that a stopped run goes on from the last
+# one finished. A stage puts the one before into the stock results folder as
+# the filled database with its SDC and final SPEF, runs its script there and
+# then the final report, which extracts again.
+SHAPER_ECO_ROUNDS = 1 2 3 4
+SHAPER_ECO_ROUTE = NUM_CORES=$(SHAPER_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES)
+SHAPER_ECO_LAST = $(lastword $(SHAPER_ECO_ROUNDS))
+SHAPER_ECO_SCRIPTS = $(addprefix $(SHAPER_FLOW)/,layer_rc.tcl eco.tcl eco_lib.tcl detour_buffers.tcl budget_hold.tcl \
+	buffer.tcl clock_split.tcl clock_balance.tcl) constraints/txs_budget_second.tcl
+
+# $(1) stage, $(2) stage before, $(3) script, $(4) its environment,
+# $(5) its report, $(6) scripts it reads, $(7) stock flow settings
+define shaper_routed_stage
+$(SHAPER)/$(1).inputs: $(SHAPER)/$(2).odb FORCE
+	@$$(SHAPER_STAMP) $$@ $(SHAPER)/$(2).odb $(SHAPER)/$(2).sdc $(SHAPER)/$(2).spef $$(SHAPER_ROUTE_INPUTS) $(6) \
+		<(echo $(4) $(7))
+
+$(SHAPER)/$(1).odb: $(SHAPER)/$(1).inputs
+	@mkdir -p $(SHAPER)/reports $(SHAPER)/log
+	cp $(SHAPER)/$(2).odb $$(SHAPER_ORFS_RESULTS)/6_1_fill.odb
+	cp $(SHAPER)/$(2).sdc $$(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(SHAPER)/$(2).spef $$(SHAPER_ORFS_RESULTS)/6_final.spef
+	rm -f $$(SHAPER_ORFS_REPORTS)/$(5) $(SHAPER)/reports/$(1).rpt
+	$(4) $$(SHAPER_ROUTE_ORFS) $(7) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(1)
+	cp $$(SHAPER_ORFS_REPORTS)/$(5) $(SHAPER)/reports/$(1).rpt
+	$$(SHAPER_ROUTE_ORFS) do-6_report
+	cp $(SHAPER)/orfs/logs/asap7/txs_shaper/base/6_report.log $(SHAPER)/log/$(1)_report.log
+	cp $$(SHAPER_ORFS_RESULTS)/6_1_fill.sdc $(SHAPER)/$(1).sdc
+	cp $$(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/$(1).spef
+	cp $$(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/$(1).v
+	cp $$(SHAPER_ORFS_RESULTS)/6_final.def $(SHAPER)/$(1).def
+	cp $$(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER)/$(1).tmp.odb
+	mv $(SHAPER)/$(1).tmp.odb $$@
+endef
+
+$(foreach round,$(SHAPER_ECO_ROUNDS),$(eval $(call shaper_routed_stage,6_round_$(round),$(if $(filter 1,$(round)),6_0_fill,6_round_$(shell expr $(round) - 1)),$(SHAPER_FLOW)/eco.tcl,TXS_ECO_ROUND=$(round) TXS_ECO_LAST=$(SHAPER_ECO_LAST),6_eco.rpt,$(SHAPER_ECO_SCRIPTS),$(SHAPER_ECO_ROUTE))))
+
+.PHONY: shaper-rounds
+shaper-rounds: $(SHAPER)/6_round_$(SHAPER_ECO_LAST).odb
 
 # closing round and clock trim
 # The closing round (eco_close.tcl) buffers the nets that the rounds left
 # over or near the slew limit along their routed paths, and narrows the link
 # registers' lead; the clock trim (clock_trim.tcl) then sets the partition
 # pins' tails and column heads by threshold voltage alone, on the closing
-# round's extracted parasitics, which such a swap keeps. Each is followed by
-# the final report, which extracts again.
+# round's extracted parasitics, which such a swap keeps.
 # In run shaper_route_19 one pass left slew over the limit on 5 pins, on a
 # net that it had buffered (close_33/A, 0.365 ns) and on nets that its
 # routing had moved (0.321 to 0.326 ns), so a second pass follows.
 SHAPER_CLOSE_PASSES = 1 2
-$(SHAPER)/6_final.inputs: $(SHAPER)/6_rounds.odb FORCE
-	@$(SHAPER_STAMP) $@ $< $(SHAPER)/6_rounds.sdc $(SHAPER)/6_rounds.spef $(SHAPER_ROUTE_INPUTS) $(SHAPER_FLOW)/layer_rc.tcl \
-		$(SHAPER_FLOW)/eco_close.tcl $(SHAPER_FLOW)/eco_lib.tcl $(SHAPER_FLOW)/clock_trim.tcl $(SHAPER_FLOW)/detour_buffers.tcl $(SHAPER_FLOW)/buffer.tcl \
-		$(SHAPER_FLOW)/clock_balance.tcl <(echo passes $(SHAPER_ROUTE_PASSES) closing $(SHAPER_CLOSE_PASSES))
+SHAPER_CLOSE_SCRIPTS = $(addprefix $(SHAPER_FLOW)/,layer_rc.tcl eco_close.tcl eco_lib.tcl detour_buffers.tcl buffer.tcl \
+	clock_balance.tcl)
 
-$(SHAPER)/6_final.odb: $(SHAPER)/6_final.inputs
-	cp $(SHAPER)/6_rounds.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb
-	cp $(SHAPER)/6_rounds.sdc $(SHAPER_ORFS_RESULTS)/6_1_fill.sdc
-	cp $(SHAPER)/6_rounds.spef $(SHAPER_ORFS_RESULTS)/6_final.spef
-	rm -f $(SHAPER)/reports/6_close_*.rpt $(SHAPER)/reports/6_trim.rpt
-	for pass in $(SHAPER_CLOSE_PASSES); do \
-		TXS_CLOSE_PASS=$$pass $(SHAPER_ROUTE_ORFS) NUM_CORES=$(SHAPER_ROUTE_THREADS) \
-			DETAILED_ROUTE_END_ITERATION=$(SHAPER_ROUTE_PASSES) \
-			run RUN_SCRIPT=$(SHAPER_FLOW)/eco_close.tcl RUN_LOG_NAME_STEM=6_close_$$pass && \
-		cp $(SHAPER_ORFS_REPORTS)/6_close.rpt $(SHAPER)/reports/6_close_$$pass.rpt && \
-		$(SHAPER_ROUTE_ORFS) do-6_report && \
-		cp $(SHAPER_ORFS_RESULTS)/6_final.odb $(SHAPER_ORFS_RESULTS)/6_1_fill.odb || exit 1; \
-	done
-	$(SHAPER_ROUTE_ORFS) run RUN_SCRIPT=$(SHAPER_FLOW)/clock_trim.tcl RUN_LOG_NAME_STEM=6_trim
-	cp $(SHAPER_ORFS_REPORTS)/6_trim.rpt $(SHAPER)/reports/6_trim.rpt
-	$(SHAPER_ROUTE_ORFS) do-6_report
-	cp $(SHAPER_ORFS_RESULTS)/6_final.v $(SHAPER)/6_final.v
-	cp $(SHAPER_ORFS_RESULTS)/6_final.sdc $(SHAPER)/6_final.sdc
-	cp $(SHAPER_ORFS_RESULTS)/6_final.spef $(SHAPER)/6_final.spef
-	cp $(SHAPER_ORFS_RESULTS)/6_final.odb $@
+$(foreach pass,$(SHAPER_CLOSE_PASSES),$(eval $(call shaper_routed_stage,6_close_$(pass),$(if $(filter 1,$(pass)),6_round_$(SHAPER_ECO_LAST),6_close_$(shell expr $(pass) - 1)),$(SHAPER_FLOW)/eco_close.tcl,TXS_CLOSE_PASS=$(pass),6_close.rpt,$(SHAPER_CLOSE_SCRIPTS),$(SHAPER_ECO_ROUTE))))
+
+SHAPER_CLOSED = 6_close_$(lastword $(SHAPER_CLOSE_PASSES))
+$(eval $(call shaper_routed_stage,6_trim,$(SHAPER_CLOSED),$(SHAPER_FLOW)/clock_trim.tcl,,6_trim.rpt,\
+	$(addprefix $(SHAPER_FLOW)/,layer_rc.tcl clock_trim.tcl clock_balance.tcl)))
+
+$(SHAPER)/6_final.odb: $(SHAPER)/6_trim.odb
+	for suffix in v def sdc spef; do cp $(SHAPER)/6_trim.$$suffix $(SHAPER)/6_final.$$suffix; done
+	cp $< $@
 
 $(SHAPER)/6_final.gds: $(SHAPER)/6_final.odb build/txs_preeq/6_final.gds
+	cp $< $(SHAPER_ORFS_RESULTS)/6_final.odb
+	cp $(SHAPER)/6_final.def $(SHAPER_ORFS_RESULTS)/6_final.def
 	$(SHAPER_ROUTE_ORFS) do-gds
 	cp $(SHAPER_ORFS_RESULTS)/6_final.gds $@
 

@@ -5,22 +5,29 @@
 # beside the top's sign-off, so that the machine's 15 cores stay busy without
 # more than 16 threads at once. Both sign-off runs record their figures in
 # runs/signoff.csv (--record), as the release run must.
+# With SIGNOFF_RESUME=1 a run that was stopped goes on in the same build
+# folder: steps that passed are kept, and make redoes only the stages whose
+# inputs changed or that did not finish.
 set -u
 out=build/signoff
 status=$out/status
 mkdir -p "$status"
-rm -f "$status"/*
+[ "${SIGNOFF_RESUME:-0}" = 1 ] || rm -f "$status"/*
 
 step() {
     local name=$1
     shift
-    echo "== $name: $* ($(date -u +%H:%M))"
+    if [ "${SIGNOFF_RESUME:-0}" = 1 ] && [ "$(cat "$status/$name.result" 2>/dev/null)" = pass ]; then
+        echo "== $name: passed before the resume, kept"
+        return
+    fi
+    echo "== $name: $* ($(date -u '+%Y-%m-%d %H:%M'))"
     if "$@" >"$status/$name.log" 2>&1; then
         echo pass >"$status/$name.result"
     else
         echo "fail $?" >"$status/$name.result"
     fi
-    echo "== $name: $(cat "$status/$name.result") ($(date -u +%H:%M))"
+    echo "== $name: $(cat "$status/$name.result") ($(date -u '+%Y-%m-%d %H:%M'))"
 }
 
 step preeq_layout make preeq-gds preeq-views
