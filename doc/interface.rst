@@ -352,8 +352,11 @@ port          dir   width use
 ``tap_read`` and ``tap_write`` are never 1 together. A window with
 ``win_valid`` 1 reaches ``eq_data`` and ``eq_clip`` five edges after it is
 launched, and the taps read with the word are held for the slot's second
-word. The partition's four 64x28 macros hold one 112-bit set a slot, macro m
-holding bits 28m+27:28m.
+word. A reset of the partition keeps the held taps, and a tap read sampled
+with ``rst_n`` at 0 or while the partition's reset acts leaves them
+unchanged. A data word sampled without a tap read uses the held taps. The
+partition's four 64x28 macros hold one 112-bit set a slot, macro m holding
+bits 28m+27:28m.
 
 Shared resources
 ----------------

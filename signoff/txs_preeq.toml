@@ -27,7 +27,7 @@ model = ["models/fakeram7_64x28.sv"]
 [[extra_bench]]
 top = "partition_tb"
 files = ["tb/txs_pkg.sv", "tests/partition/partition_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2", "+test=reset +seed=3"]
+plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2", "+test=reset +seed=3", "+test=held +seed=4", "+test=held +seed=5"]
 
 [[inserted]]
 hold = { scan_en = 0 }

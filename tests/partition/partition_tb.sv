@@ -6,6 +6,9 @@ module partition_tb;
   localparam int OUTPUT_EDGES = 4;
   localparam int STRONG_SLOT = 63;
   localparam int EDGE_LIMIT = 20000;
+  localparam int CUT_NONE = 0;
+  localparam int CUT_PIN_LOW = 1;
+  localparam int CUT_RELEASE = 2;
 
   logic clk;
   logic rst_n;
@@ -43,12 +46,16 @@ module partition_tb;
   int failures;
   int mismatches;
   bit finished;
+  event checked;
 
   // partition state
   bit [111:0] store[64];
   bit known[64];
   bit [111:0] held;
   bit held_valid;
+  int held_slot;
+  bit [111:0] cut_set;
+  int cut_kind;
   bit pin_low;
   int judge_from;
   bit [127:0] expected_data[int];
@@ -71,6 +78,11 @@ module partition_tb;
   int reset_length;
   int last_write_slot;
   int last_write_edge;
+  int reset_reads;
+  int release_reads;
+  int held_words_cut;
+  int held_words_release;
+  int rewritten_held_words;
 
   initial begin
     clk = 1'b0;
@@ -87,6 +99,8 @@ module partition_tb;
     mismatches = 0;
     finished = 0;
     held_valid = 0;
+    held_slot = 0;
+    cut_kind = CUT_NONE;
     pin_low = 0;
     judge_from = -1;
     last_write_slot = -1;
@@ -105,6 +119,7 @@ module partition_tb;
     case (test)
       "traffic": test_traffic();
       "reset": test_reset();
+      "held": test_held();
       default: fail($sformatf("unknown test %s", test));
     endcase
     verdict();
@@ -180,21 +195,30 @@ module partition_tb;
   // The reset is registered at the boundary, so it acts at the edge after the
   // one at which rst_n is sampled 0, and clears every word still in flight.
   // It clears the registered tap read and write with the valid bits, so a
-  // word or tap write sampled while it acts is dropped. No tap read is sent
-  // then, since no pin shows the tap register before the next read.
+  // word or tap write sampled while it acts is dropped. The held taps survive
+  // it, and a tap read sampled with rst_n at 0 or while it acts leaves them.
   function automatic void sample();
     int k;
     bit acting;
     bit [127:0] data;
     int clips;
+    bit [127:0] cut_data;
+    int cut_clips;
     k = edge_count;
     acting = pin_low;
     pin_low = rst_n == 1'b0;
     if (acting) begin
       if (judge_from < 0)
         judge_from = k;
-      if (tap_read)
-        fail("bench: a tap read met the partition in reset");
+      if (tap_read) begin
+        if (pin_low) begin
+          reset_reads++;
+        end else begin
+          release_reads++;
+          cut_set = store[tap_addr];
+          cut_kind = CUT_RELEASE;
+        end
+      end
       if (win_valid) begin
         dropped_words++;
         if (!pin_low)
@@ -217,7 +241,6 @@ module partition_tb;
           expected_data.delete(k + stage);
         end
       end
-      held_valid = 0;
       return;
     end
     if (tap_read && tap_write)
@@ -237,10 +260,16 @@ module partition_tb;
         fail($sformatf("bench: read of slot %0d, never written", tap_addr));
       if (last_write_edge == k - 1 && last_write_slot == int'(tap_addr))
         write_then_reads++;
-      if (pin_low)
+      if (pin_low) begin
         cut_reads++;
-      held = store[tap_addr];
-      held_valid = 1;
+        cut_set = store[tap_addr];
+        cut_kind = CUT_PIN_LOW;
+      end else begin
+        held = store[tap_addr];
+        held_valid = 1;
+        held_slot = int'(tap_addr);
+        cut_kind = CUT_NONE;
+      end
     end
     if (win_valid) begin
       if (!held_valid)
@@ -248,6 +277,20 @@ module partition_tb;
       equalize(win_data, held, data, clips);
       expected_data[k + OUTPUT_EDGES] = data;
       expected_clip[k + OUTPUT_EDGES] = clips;
+
+      // words after a cut read, and whether its set would show
+      if (!tap_read && !pin_low && cut_kind != CUT_NONE) begin
+        equalize(win_data, cut_set, cut_data, cut_clips);
+        if (cut_data != data || cut_clips != clips) begin
+          if (cut_kind == CUT_PIN_LOW)
+            held_words_cut++;
+          else
+            held_words_release++;
+        end
+        if (held != store[held_slot])
+          rewritten_held_words++;
+      end
+
       if (clips > 0)
         clipped_words++;
       else
@@ -293,12 +336,21 @@ module partition_tb;
     end
   endfunction
 
-  task automatic step();
-    @(posedge clk);
+  // Sampling and checking run in processes of their own. Verilator inlines
+  // step at every call site, and would copy the model into each of them.
+  always @(posedge clk) begin
     edge_count++;
     sample();
-    @(negedge clk);
+  end
+
+  always @(negedge clk) begin
     check();
+    -> checked;
+  end
+
+  task automatic step();
+    @(posedge clk);
+    @(checked);
   endtask
 
   // stimulus
@@ -423,6 +475,13 @@ module partition_tb;
   // 1 again, and meets one tap write and some clipping words, all dropped.
   // The release edge carries the write or a word, since a command kept there
   // is the one that no later reset edge clears.
+  function automatic void count_reset(int length);
+    if (length == 1)
+      edge_resets++;
+    else if (length >= 16)
+      long_resets++;
+  endfunction
+
   task automatic reset_in_traffic(int length);
     int words;
     int write_at;
@@ -456,10 +515,56 @@ module partition_tb;
     // first slot after release, on the set that the dropped write aimed at
     send_word(1'b1, slot, 1'b0);
     send_word(1'b0, slot, 1'b0);
-    if (length == 1)
-      edge_resets++;
-    else if (length >= 16)
-      long_resets++;
+    count_reset(length);
+  endtask
+
+  // One slot is read, and a reset cuts off a tap read of another slot,
+  // sampled with rst_n at 0, at the release edge or both. The words after
+  // release carry no tap read and must use the taps of the first slot, which
+  // a tap write may have changed in the store since they were read.
+  task automatic reset_after_read(int length, bit at_fall, bit at_release);
+    int slot;
+    int other;
+    bit [111:0] set;
+    slot = rng.below(STRONG_SLOT);
+    send_word(1'b1, slot, 1'b0);
+    if (rng.chance(50)) begin
+      do
+        set = make_set();
+      while (set == store[slot]);
+      write_taps(slot, set);
+    end
+    if (rng.chance(50))
+      send_word(1'b0, slot, 1'b0);
+    idle(rng.range(0, 2));
+    do
+      other = rng.below(STRONG_SLOT);
+    while (other == slot || store[other] == held);
+    reset_length = length;
+
+    // reset with the cut reads
+    rst_n = 1'b0;
+    if (at_fall)
+      send_word(1'b1, other, 1'b0);
+    else
+      idle(1);
+    for (int at = 1; at <= length; at++) begin
+      if (at == length)
+        rst_n = 1'b1;
+      if (at == length && at_release)
+        send_word(1'b1, other, 1'b0);
+      else if (at < length && rng.chance(30))
+        send_word(1'b1, rng.below(STRONG_SLOT), 1'b0);
+      else
+        idle(1);
+    end
+
+    // words without a tap read
+    idle(rng.range(0, 2));
+    send_word(1'b0, slot, 1'b0);
+    if (rng.chance(50))
+      send_word(1'b0, slot, 1'b0);
+    count_reset(length);
   endtask
 
   task automatic test_traffic();
@@ -498,6 +603,31 @@ module partition_tb;
       expect_reached(cleared_edge[stage] > 0, $sformatf("clipping word %0d edges from eq_clip at a one-edge reset", stage));
       expect_reached(cleared_long[stage] > 0, $sformatf("clipping word %0d edges from eq_clip at a long reset", stage));
     end
+  endtask
+
+  task automatic test_held();
+    int length;
+    start_up();
+    for (int i = 0; i < 12; i++) begin
+      traffic(rng.range(2, 6));
+      case (i / 3 % 3)
+        0: length = 1;
+        1: length = rng.range(2, 4);
+        default: length = rng.range(16, 30);
+      endcase
+      reset_after_read(length, i % 3 != 1, i % 3 != 0);
+    end
+    traffic(8);
+    idle(8);
+    $display("held taps: %0d words after a read cut at the fall of rst_n, %0d after a read at the release edge, %0d on taps rewritten since their read",
+             held_words_cut, held_words_release, rewritten_held_words);
+    expect_reached(edge_resets > 0 && long_resets > 0, "resets of one edge and of 16 or more");
+    expect_reached(cut_reads > 0, "tap read sampled with rst_n at 0");
+    expect_reached(release_reads > 0, "tap read at the release edge");
+    expect_reached(reset_reads > 0, "tap read while the reset acts, before the release edge");
+    expect_reached(held_words_cut > 0, "word without a tap read after a read cut at the fall of rst_n, which the cut set would change");
+    expect_reached(held_words_release > 0, "word without a tap read after a read at the release edge, which that set would change");
+    expect_reached(rewritten_held_words > 0, "word after a reset whose held taps were rewritten in the store");
   endtask
 
 endmodule
