@@ -11,9 +11,9 @@ beside their pins. The supply enters from flip-chip bumps on the block's M9
 straps. Ports, registers and behaviour are given in the Takahe-TXS
 interface, and the structure in the Takahe-TXS design plan.
 
-The block is not signed off: its top misses setup and slew at SS (see the
-README). Figures come from the release run of release 1.0 (partition run
-``preeq_route_9``, top run ``shaper_route_13``) unless a run is named.
+Both levels pass sign-off in run ``shaper_route_21`` (SIGNOFF PASS, commit
+8038f64), and the figures below are that run's unless another run is named.
+No release has been named yet.
 
 Outline
 -------
@@ -152,14 +152,12 @@ skew, both levels                    55 ps, about 75 ps with 5% derates
 
 The routed partition measures 170.6 ps at SS, 125.2 ps at TT and 99.8 ps at
 FF from its clock pin to its mean register. The latest register or macro
-clock pin of both levels is reached 528.7 ps after the ``clk`` port at SS
-with derates (``make clock-tree``), and the skew across both levels is 132.8
-ps against the plan's 100 ps. From the ``clk`` pin to the top's mean
-register the views give 421.3 ps at SS, 315.2 ps at TT and 253.6 ps at FF,
-and they carry the routed latency in their port arcs. The link registers in
-the west strip are clocked up to 49 ps ahead of the partitions' register
-mean on purpose (useful skew), which the input budget of the link ports
-allows.
+clock pin of both levels is reached 511.2 ps after the ``clk`` port at SS
+with derates (``make clock-tree``), and the skew across both levels is 97.8
+ps against the limit of 100 ps. The views carry the routed latency in their
+port arcs. The link registers in the west strip are clocked about 10 ps
+ahead of the partitions' register mean on purpose (useful skew), which the
+input budget of the link ports allows.
 
 Port budgets
 ------------
@@ -235,15 +233,15 @@ shared between the levels because their drops add.
 level            limit  VDD, VSS                              run
 ================ ====== ===================================== ==============================
 partition        0.8%   0.436%, 0.454%                        ``preeq_route_9``
-top              2.2%   1.1227%, 1.2054%                      ``shaper_route_13``
-both added       3%     1.559%, 1.659% (``make ir-sum``)      ``shaper_route_13``
+top              2.2%   1.1225%, 1.2075%                      ``shaper_route_21``
+both added       3%     1.559%, 1.661% (``make ir-sum``)      ``shaper_route_21``
 ================ ====== ===================================== ==============================
 
 Every drop figure is an estimate, because each tap macro is taken at the
 specification's 1.0 mW. The top's worst drops lie at the outer partitions,
 between bump columns.
 
-The sign-off power of the whole block at SS is 242.2 mW under the
+The sign-off power of the whole block at SS is 243.0 mW under the
 workload, with 26.49 mW in each partition. Both are estimates for the same
 reason.
 
@@ -294,8 +292,9 @@ chains        level        length       inverts
 ============= ============ ============ ========
 
 The chains hold 16,013 flops, 4,789 in the top and 1,403 in each partition.
-Shift through all 52 chains was checked on the routed netlists of the
-release run (``make scan-shift-txs_shaper``, 16,013 flops, none failed). The longest chain takes 1,198
+Shift through all 52 chains was checked on the routed netlists of
+``shaper_route_21`` (``make scan-shift-txs_shaper``, 16,013 flops, none
+failed). The longest chain takes 1,198
 shift cycles, 11.98 us at 100 MHz.
 
 Hand-off views
@@ -321,8 +320,27 @@ make target                  builds
 ``make handoff``             both of the above
 ============================ ===================================================
 
-Both levels' views come from the release run's databases, built by ``make
-handoff`` at commit 3cb25bd.
+``make handoff`` writes these files:
+
+========================= ==============================================================
+folder                    files
+========================= ==============================================================
+build/handoff/txs_preeq   ``6_final.gds``, ``6_final.v``, ``6_final.spef``,
+                          ``6_final.sdc``, ``txs_preeq.lef``, ``txs_preeq_SS.lib``,
+                          ``txs_preeq_TT.lib``, ``txs_preeq_FF.lib``, the latency at
+                          each corner (``txs_preeq_latency_SS.txt`` and so on), the
+                          mode SDCs ``txs_preeq_func.sdc`` and ``txs_preeq_shift.sdc``,
+                          and the budgets ``txs_budget.tcl`` and
+                          ``txs_budget_second.tcl``
+build/handoff/txs_shaper  ``6_final.gds`` with the partitions merged, ``6_final.v``,
+                          ``6_final.spef``, ``6_final.sdc``, ``txs_shaper.lef``,
+                          ``txs_shaper_SS.lib``, ``txs_shaper_TT.lib``,
+                          ``txs_shaper_FF.lib``, the mode SDCs
+                          ``txs_shaper_func.sdc`` and ``txs_shaper_shift.sdc``, and
+                          ``txs_budget.tcl``
+========================= ==============================================================
+
+The views of ``shaper_route_21`` were written by its ``make signoff``.
 
 Estimates and pending figures
 -----------------------------
@@ -337,29 +355,12 @@ Supply.
 figure                                value                                 run
 ===================================== ===================================== ==================
 partition setup at SS, hold at FF     +20.4 ps, +4.5 ps                     ``preeq_route_9``
-top setup at SS, hold at FF           -159.9 ps (124 endpoints), +1.6 ps    ``shaper_route_13``
-flat setup at SS, hold at FF          -159.9 ps, met                        ``shaper_route_13``
-insertion, skew across both levels    528.7 ps, 132.8 ps                    ``shaper_route_13``
-port registers against their mean     34.6 ps (limit 50 ps)                 ``shaper_route_13``
+top setup at SS, hold at FF           +7.3 ps, +18.8 ps                     ``shaper_route_21``
+flat setup at SS, hold at FF          +7.3 ps, +4.5 ps                      ``shaper_route_21``
+insertion, skew across both levels    511.2 ps, 97.8 ps                     ``shaper_route_21``
+port registers against their mean     20.3 ps (limit 50 ps)                 ``shaper_route_21``
 ===================================== ===================================== ==================
 
-The top's setup misses lie on paths of its own, from ``u_link/link_valid``
-to the slot FIFO's entries; the partitions' ports keep positive slack flat
-at both corners. A second repair round on the routed top (run
-``shaper_route_14``) is recorded in runs/shaper_closure.rst. The later run
-``shaper_route_15``, with the placement and repair rounds that followed
-release 1.0, meets setup (+1.4 ps) and hold (+7.4 ps at FF) at the top
-and flat, and leaves the clock pin slew of one register and slew on 60
-pins open; its figures are in the README and runs/shaper_closure.rst, and
-its databases were not handed off as a release. Run ``shaper_route_18``,
-with the clock tree balanced on extracted parasitics in the repair rounds,
-meets setup (+30.7 ps at SS) and hold (+20.0 ps at FF), passes the clock
-checks and reads 115.3 ps of skew across both levels; its hand-off views
-give the top's clock latency, pin to mean register, as 435.1 ps at SS,
-321.9 ps at TT and 256.2 ps at FF. It was not handed off as a release
-either. Run ``shaper_route_21`` adds a closing round and a clock trim after
-the repair rounds and passes sign-off at both levels (SIGNOFF PASS, 29 checks passed at the top, commit 8038f64): setup
-+7.3 ps at SS, hold +18.8 ps at FF, slew within the limit at every
-corner, 97.8 ps of skew across both levels, and the 25 ps port rule holds
-for every group; its figures are in the README and runs/shaper_closure.rst
-("Ninth round"). It is not handed off as a release either.
+The margins are thin: 2.2 ps of skew across both levels, 7.3 ps of setup at
+SS and 4.5 ps of flat hold at FF. The closure runs are recorded in
+runs/shaper_closure.rst.
