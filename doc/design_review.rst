@@ -59,8 +59,8 @@ the plan, in which nothing was run.
        each half of the east strip a tree of its own: sign-off's port
        register skew and clock pin slew pass at every corner. Run
        ``shaper_route_11``: 491.6 ps and 147.2 ps, late at a tap macro of
-       ``u_preeq_0`` against a ``u_window`` register. Release run
-       (``shaper_route_13``): 528.7 ps and 132.8 ps, late at a tap macro of
+       ``u_preeq_0`` against a ``u_window`` register. Run
+       ``shaper_route_13`` (release candidate 3cb25bd): 528.7 ps and 132.8 ps, late at a tap macro of
        ``u_preeq_7`` against the link registers, which now lead the
        partitions' mean on purpose. Run ``shaper_route_15``: 129.4 ps
        after two repair rounds; the tree builder had joined registers of
@@ -85,7 +85,9 @@ the plan, in which nothing was run.
        top alone 80.4 ps), late at a tap macro of ``u_preeq_0`` against
        the link registers (393.4 ps); clock pin slew 35.4 ps at TT, port
        register skew 20.3 ps at SS (runs/shaper_closure.rst, "Ninth
-       round"). Closed
+       round"). The release run of commit 79eef4c (``shaper_route_22``,
+       runs/release_1.rst) built the same layout from an empty build folder
+       and gives the same figures. Closed
    * - R3
      - With one source point a bump at 50 um and about 1.6 W/mm2, a case on
        this kit read 2.7% of drop, above the top's 2.2% share.
@@ -109,7 +111,7 @@ the plan, in which nothing was run.
        ``u_preeq_7``, over the top's limit by 0.0008 point, 2.680% added.
        Run ``shaper_route_10``: 2.2098%. Run ``shaper_route_11``, with M8
        straps at a quarter of the bump pitch: 2.3568%, so the third is
-       kept. Release run (``shaper_route_13``), with three straps of each
+       kept. Run ``shaper_route_13`` (release candidate 3cb25bd), with three straps of each
        net in each third of the bump pitch on M8 and M9: 1.1227% on VDD
        and 1.2054% on VSS, 1.559% and 1.659% added to the partition's
        0.436% and 0.454% (``preeq_route_9``). Closed
@@ -183,8 +185,8 @@ the plan, in which nothing was run.
        at FF; the top of ``shaper_route_10`` is balanced to them. Run
        ``preeq_route_7`` passes sign-off alone on the second budget, with
        a func setup figure of its own on the scan inputs (169.8 ps at SS,
-       99.1 ps at FF). Release run (``preeq_route_9``, 170.6 ps and 99.8
-       ps; ``shaper_route_13``): every group passes flat, and the 25 ps rule
+       99.1 ps at FF). Runs of release candidate 3cb25bd
+       (``preeq_route_9``, 170.6 ps and 99.8 ps; ``shaper_route_13``): every group passes flat, and the 25 ps rule
        fails on three groups at SS (``rst_n`` of ``u_preeq_0`` and
        ``u_preeq_3``, ``eq_clip`` of ``u_preeq_0``) and three hold groups
        at FF (``tap_read`` and ``tap_write``). Run ``shaper_route_18``
@@ -196,7 +198,9 @@ the plan, in which nothing was run.
        in the channel and sizes the buffers on ``eq_clip``'s paths
        (BUFx12f SL); the rule holds for every group at SS and FF
        (``eq_clip`` 448.9 ps flat against 423.8 ps alone, ``tap_read``
-       323.0 against 324.8 ps; "Ninth round"). Closed
+       323.0 against 324.8 ps; "Ninth round"). The release run of commit
+       79eef4c (``preeq_route_10`` and ``shaper_route_22``) gives the same
+       figures. Closed
    * - R10
      - Corridors were sized at 98% of usable tracks for D=3, and D=4
        overflowed them by 24 tracks.
@@ -230,14 +234,15 @@ the plan, in which nothing was run.
        closed over the partitions' side margins, and its router with no
        violation. Global placement then filled the row channel with the
        slot FIFO and the sequencer, whose local nets sent east-west wires
-       round the bands; kept out by soft blockages, the release run
-       (``shaper_route_13``) ends global routing with 174 and its router
+       round the bands; kept out by soft blockages, the run of
+       release candidate 3cb25bd (``shaper_route_13``) ends global routing with 174 and its router
        with no violation. With the slot FIFO moved into the spine after
        global placement, run ``shaper_route_15`` ends it with 196 and its
        repair rounds' router with no violation; run ``shaper_route_18``,
        with leaves split at the tree stage, with 170, as does run
-       ``shaper_route_21``, which reuses that tree stage. Open until the
-       overflow is 0
+       ``shaper_route_21``, which reuses that tree stage, and the release
+       run of commit 79eef4c (``shaper_route_22``), which built it from an
+       empty build folder. Open until the overflow is 0
    * - R11
      - The partition outline was the bare quotient of cell and macro area
        at 54%, without scan growth, tap cells or core margin, so the core
@@ -337,7 +342,7 @@ Later change
        ``shaper_route_7``), 367 with narrower grid stacks (run
        ``shaper_route_8``), no guide over 600 um; 246 in run
        ``shaper_route_9``, 4 guides over 400 um (32), and the hub net's
-       detour replaced by straight guides; 174 in the release run
+       detour replaced by straight guides; 174 in the run of release candidate 3cb25bd
        (``shaper_route_13``), with global placement kept out of the row
        channel beside the partitions (runs/shaper_closure.rst, "Sixth
        round"); 196 in run ``shaper_route_15``, no guide over 400 um, with

@@ -11,9 +11,10 @@ beside their pins. The supply enters from flip-chip bumps on the block's M9
 straps. Ports, registers and behaviour are given in the Takahe-TXS
 interface, and the structure in the Takahe-TXS design plan.
 
-Both levels pass sign-off in run ``shaper_route_21`` (SIGNOFF PASS, commit
-8038f64), and the figures below are that run's unless another run is named.
-No release has been named yet.
+This is release 1.0, commit 79eef4c. Both levels pass sign-off in its
+release run (SIGNOFF PASS; partition run ``preeq_route_10``, top run
+``shaper_route_22``), and the figures below are that run's unless another
+run is named.
 
 Outline
 -------
@@ -233,8 +234,8 @@ shared between the levels because their drops add.
 level            limit  VDD, VSS                              run
 ================ ====== ===================================== ==============================
 partition        0.8%   0.436%, 0.454%                        ``preeq_route_9``
-top              2.2%   1.1225%, 1.2075%                      ``shaper_route_21``
-both added       3%     1.559%, 1.661% (``make ir-sum``)      ``shaper_route_21``
+top              2.2%   1.1225%, 1.2075%                      ``shaper_route_22``
+both added       3%     1.559%, 1.661% (``make ir-sum``)      ``shaper_route_22``
 ================ ====== ===================================== ==============================
 
 Every drop figure is an estimate, because each tap macro is taken at the
@@ -293,7 +294,7 @@ chains        level        length       inverts
 
 The chains hold 16,013 flops, 4,789 in the top and 1,403 in each partition.
 Shift through all 52 chains was checked on the routed netlists of
-``shaper_route_21`` (``make scan-shift-txs_shaper``, 16,013 flops, none
+``shaper_route_22`` (``make scan-shift-txs_shaper``, 16,013 flops, none
 failed). The longest chain takes 1,198
 shift cycles, 11.98 us at 100 MHz.
 
@@ -340,7 +341,8 @@ build/handoff/txs_shaper  ``6_final.gds`` with the partitions merged, ``6_final.
                           ``txs_budget.tcl``
 ========================= ==============================================================
 
-The views of ``shaper_route_21`` were written by its ``make signoff``.
+The views of release 1.0 were written by the ``make signoff`` of its
+release run.
 
 Estimates and pending figures
 -----------------------------
@@ -355,10 +357,10 @@ Supply.
 figure                                value                                 run
 ===================================== ===================================== ==================
 partition setup at SS, hold at FF     +20.4 ps, +4.5 ps                     ``preeq_route_9``
-top setup at SS, hold at FF           +7.3 ps, +18.8 ps                     ``shaper_route_21``
-flat setup at SS, hold at FF          +7.3 ps, +4.5 ps                      ``shaper_route_21``
-insertion, skew across both levels    511.2 ps, 97.8 ps                     ``shaper_route_21``
-port registers against their mean     20.3 ps (limit 50 ps)                 ``shaper_route_21``
+top setup at SS, hold at FF           +7.3 ps, +18.8 ps                     ``shaper_route_22``
+flat setup at SS, hold at FF          +7.3 ps, +4.5 ps                      ``shaper_route_22``
+insertion, skew across both levels    511.2 ps, 97.8 ps                     ``shaper_route_22``
+port registers against their mean     20.3 ps (limit 50 ps)                 ``shaper_route_22``
 ===================================== ===================================== ==================
 
 The margins are thin: 2.2 ps of skew across both levels, 7.3 ps of setup at

@@ -50,3 +50,5 @@ shaper_route_18,txs_shaper,21183 cells and 8 routed partition views of preeq_rou
 shaper_route_19,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 75d41dc with shaper_route_18's build copied in and its rounds' results renamed (closing round in one pass and clock trim; a first start on commit b5ab0f6 stopped in its closing round: 32 of 120 nets without a path): OPEN (slew 5 pins at SS); make clock-tree passes (97.8 ps); eq_clip of u_preeq_0 112.4 ps worse flat,32288,4797,,7.9,0,,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
 shaper_route_20,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 4963aeb (shared ECO steps) with shaper_route_18's build up to its first final report copied in; stopped after the four repair rounds (reports and 6_rounds.odb identical to shaper_route_18's),,,,,,,,,,shaper_closure.rst
 shaper_route_21,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 51bfa2d with shaper_route_20's build (closing round in two passes with the eq_clip port paths; clock trim): FAIL only on the stale pending row txs_shaper:electrical; after its removal (commit 8038f64) make signoff again in the same build: PASS at both levels; every own check passes but the overflow,32298,4799,,7.3,0,29.0,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
+preeq_route_10,txs_preeq,D=2 25896 cells,GDS and sign-off in the release run of commit 79eef4c from an empty build folder (8 threads; 6_final.odb equal to preeq_route_9's; PASS; --release PASS),32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,release_1.rst
+shaper_route_22,txs_shaper,21183 cells and 8 routed partition views of preeq_route_10,release run: make signoff on a clean clone of commit 79eef4c with an empty build folder (each repair round and closing pass a stage of its own; 6_round_4.odb and 6_final.odb equal to shaper_route_20's and _21's): PASS at both levels; every own check passes but the overflow; --release PASS at both levels,32298,4799,,7.3,0,29.0,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,release_1.rst

@@ -11,19 +11,18 @@ partition, `txs_preeq`, each with its own tap store in four
 
 <img src="doc/images/txs_shaper_routed.png" width="280" alt="routed top level">
 
-No release has been named. Commit 3cb25bd was a release candidate whose
-release run failed at the top (runs/shaper_closure.rst, "Release run"). The
-figures below are those of run `shaper_route_21`, `make signoff` at commit
-8038f64 with the layout of commit 51bfa2d, which gave SIGNOFF PASS at both
-levels (partition 28 checks passed, top 29). Its top was built from the
-repair rounds on, with the tree, routing and first final report of run
-`shaper_route_16` (commit e338aa3) copied in, so no run has yet built the
-signed-off top from an empty build folder. Figures through the tap macros
-use their typical-only view with a 10% derate, and the macros' power is
-the specification's 1.0 mW each, so those slacks, the power and the drops
-are estimates.
+Release 1.0 is commit 79eef4c. Its release run, `make signoff` on a clean
+clone with an empty build folder (partition run `preeq_route_10`, top run
+`shaper_route_22`), gave SIGNOFF PASS at both levels (partition 28 checks
+passed, top 29) with every own check passing, and `signoff run
+--release` passed at both levels (partition 29 checks passed, top
+30). The run built the same layout as `shaper_route_21`, byte for
+byte up to the dates in its files, and its figures are those below
+(runs/release_1.rst). Figures through the tap macros use their typical-only
+view with a 10% derate, and the macros' power is the specification's
+1.0 mW each, so those slacks, the power and the drops are estimates.
 
-| target | limit | `shaper_route_21` |
+| target | limit | release run (`preeq_route_10`, `shaper_route_22`) |
 |---|---|---|
 | throughput | 32 symbols a cycle | 32.00 (bench `workload`) |
 | latency, labels to samples | at most 12, constant | 10 for every word |
@@ -70,7 +69,6 @@ Open, with its row in signoff/pending:
 
 Open without a pending row, since no check fails on them:
 
-- the release run from an empty build folder;
 - thin margins: 2.2 ps of skew across both levels, 7.3 ps of setup at SS,
   4.5 ps of flat hold at FF;
 - mutant survivors that only a partition's register shows at the top
@@ -129,12 +127,16 @@ on the placed partition and on the top's synthesized netlist. It passed on a cle
 30 s.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
-stage is redone when the content of its inputs changes. A clean `make
-signoff` runs longer than eight hours on 15 cores, most of it in the top's
-four repair rounds and two closing passes, each with its own detailed
-routing. Each of them is a stage that saves its database, so a stopped run
-is taken up again with `SIGNOFF_RESUME=1 make signoff` in the same checkout
-and build folder.
+stage is redone when the content of its inputs changes. In the release run a
+clean `make signoff` took 5 h 05 min on 15 cores: the partition's layout
+23 minutes and its sign-off 15 beside the top; the top from synthesis to its
+first final report 56 minutes, its four repair rounds 42, 30, 27 and 24
+minutes, the two closing passes 24 each, the trim, final report and GDS 6,
+its sign-off 27 beside the hand-off views, and the own checks 22 minutes.
+`make release` took 13 minutes for the partition and 27 for the top. Each
+round and pass is a stage that saves its database, so a stopped run is
+taken up again with `SIGNOFF_RESUME=1 make signoff` in the same checkout and
+build folder.
 
 ## Layout
 
