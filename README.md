@@ -123,8 +123,8 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
-on the placed partition and on the top's synthesized netlist. It passed on a clean clone of commit e2e028c with an empty HOME in 5 min
-30 s.
+on the placed partition and on the top's synthesized netlist. It passed on a clean clone of commit 79eef4c with an empty HOME in 6 min
+1 s.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes. In the release run a
