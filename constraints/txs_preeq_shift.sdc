@@ -16,8 +16,11 @@ set_timing_derate -early [expr {1.0 - $typical_only_derate}] -cell_delay [get_li
 set_timing_derate -late [expr {1.0 + $typical_only_derate}] -cell_delay [get_lib_cells */fakeram7_64x28]
 
 # mode
-# shift mode: scan_en holds every scan flop on its chain
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode leaves scan_en free. At the 10 ns period it times the chains
+# and the enable itself, from the port to the SE pins of the scan flops and
+# of the clock gates, setup and hold, so the switch between shift and
+# capture that a scan test makes at this clock is timed; the capture paths
+# are timed at 10 ns as well.
 
 # port drivers, left out of the timing views
 set_driving_cell -lib_cell $preeq_clock_driver [get_ports clk]

@@ -43,6 +43,13 @@ close $copy
 puts "abstract: $dropped set_driving_cell lines left out of $sdc"
 read_sdc $sdc
 
+# one view for both modes
+# The SDC is mode func's, which holds scan_en at 0, and a pin held constant
+# gets no arcs in the view. Mode shift times scan_en, so the view is written
+# with it free and carries its setup and hold arcs; a level that reads the
+# view holds scan_en at 0 again in its own mode func.
+unset_case_analysis [get_ports scan_en]
+
 # parasitics
 # a routed database brings its extracted parasitics and a built tree, whose
 # latency the view then carries
