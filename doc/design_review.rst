@@ -24,8 +24,8 @@ the plan, in which nothing was run.
        flag.
      - high
      - After reset no request is made until the link has been quiet for 40
-       cycles; a data word with no outstanding request is dropped. The
-       32-cycle round trip is defined at the pins.
+       cycles; a data word that finds no request still lacking a word is
+       dropped. The 32-cycle round trip is defined at the pins.
      - bench run ``reset``: reset in mid-traffic, encoder not reset, ``RUN``
        written in the first accepted cycle, minimum length from a random
        start; passes

@@ -94,7 +94,8 @@ For symbol n and polarization P, with the taps of P::
     Q_out[n] = sat8((hQQ[-1] Q[n-1] + hQQ[0] Q[n]
                     + hQI[-1] I[n-1] + hQI[0] I[n] + 4) >>> 3)
 
-Taps are 7-bit two's complement and 16 is unity gain. ``>>>`` is an
+Taps are 7-bit two's complement. The output step is half the sample step,
+so 16 is unity gain (a lone tap of 16 gives I_out = 2 I). ``>>>`` is an
 arithmetic shift (toward minus infinity), and ``sat8`` clamps to -128 to 127.
 An output is *clipped* when the shifted value lies outside -128 to 127. All
 32 symbols of a word use the tap set of the word's slot.
@@ -200,11 +201,12 @@ request when, just before x:
 
 Whenever it issues slot 0, from idle or after a wrap, it first loads a full
 pending set, and slot 0 takes its format from the loaded pattern. When it
-issues the last slot of a frame (slot length-1) while ``RUN`` is 1, it wraps
-to slot 0. When it issues the last slot while ``RUN`` is 0, it becomes idle
-at slot 0. Clearing ``RUN``
-therefore takes effect after the current frame's last slot is requested, so
-every frame that starts is requested whole, and a start is always at slot 0.
+issues the last slot of a frame (slot length-1) while ``RUN`` is 1 just
+before that edge, it wraps to slot 0. When it issues the last slot while
+``RUN`` is 0 just before that edge, it becomes idle at slot 0. Clearing
+``RUN`` therefore takes effect after the current frame's last slot is
+requested, so every frame that starts is requested whole, and a start is
+always at slot 0.
 
 Every request enters a 20-entry FIFO with its slot index, its format, a
 first-slot flag (slot 0) and a last-slot flag (slot length-1). A request is
@@ -212,17 +214,19 @@ outstanding from the edge that sets ``fmt_req_valid`` until the edge at which
 its second data word is decoded, one edge after it is sampled.
 
 The encoder answers every request with exactly two data words, in request
-order. Its round trip, from the cycle in which the request is on
-``fmt_req_valid`` to the cycle in which the first answering word is on the
-link, is at most 32 cycles, not counting cycles in which the link carries
-earlier answers or configuration words. 20 entries then sustain one data
-word a cycle: a request is outstanding for at most 35 cycles (round trip,
-second word, decode), during which about 18 requests are made at full rate.
+order. The second word follows the first with no idle link cycle between
+them, though configuration words may come between. Its round trip, from the
+cycle in which the request is on ``fmt_req_valid`` to the cycle in which the
+first answering word is on the link, is at most 32 cycles, not counting
+cycles in which the link carries earlier answers or configuration words. 20
+entries then sustain one data word a cycle: a request is outstanding for at
+most 35 cycles (round trip, second word, decode), during which about 18
+requests are made at full rate.
 
-A data word is matched with the oldest outstanding request: the first such
-word of an entry is the slot's first word and the second its second word. A
-word sampled at edge t can answer a request issued at edge t or earlier. A
-data word sampled while no request is outstanding is dropped; it counts as a
+A data word is matched with the oldest request that still lacks a word: the
+first such word of an entry is the slot's first word and the second its
+second word. A word sampled at edge t can answer a request issued at edge t
+or earlier. A data word that finds no such request is dropped; it counts as a
 cycle without a data word for neighbours, and produces no samples.
 
 Timing of a data word
@@ -265,14 +269,14 @@ that word's count. For each format present in the frame, when
     if count > CLIP_HIGH:  scale = max(scale - TRIM_STEP, MIN)
     elif count < CLIP_LOW: scale = min(scale + TRIM_STEP, MAX)
 
-computed without wrapping (scale - TRIM_STEP may be negative before the max).
-The trim reads the thresholds, limits, step and enable as they stand just
-before edge T+11, so a register write that takes effect at that edge is not
-seen by it.
-A format not present keeps its scale. Both accumulators and the presence
-flags are then cleared, whether or not trims are enabled; a count of a word
-of the next frame that arrives at the same edge goes into the fresh
-accumulator. A register write of a scale at the same edge wins over the trim.
+computed without wrapping (scale - TRIM_STEP may be negative before the
+max). The trim reads the scale registers, thresholds, limits, step and
+enable as they stand just before edge T+11, so a register write that takes
+effect at that edge is not seen by it. A format not present keeps its scale.
+Both accumulators and the presence flags are then cleared, whether or not
+trims are enabled; a count of a word of the next frame that arrives at the
+same edge goes into the fresh accumulator. A register write of a scale at
+the same edge wins over the trim.
 
 The trim of a frame whose last word is sampled at edge T is used by a frame
 whose first data word is sampled at edge T+12 or later, so with full-rate
@@ -285,10 +289,12 @@ Reset
 the first edge at which ``rst_n`` is sampled 1 after being 0. The internal
 reset of the top logic acts at every edge up to and including R+2 and is
 released from edge R+3. The first link word that is accepted is the one
-sampled at edge R+3. The internal reset acts from the fourth
-consecutive edge at which ``rst_n`` is sampled 0, and the outputs are zero
-from that edge on. The minimum reset length is 16 cycles of
-``rst_n`` sampled 0, which clears every pipeline stage of both levels.
+sampled at edge R+3. The internal reset acts from the fourth consecutive
+edge at which ``rst_n`` is sampled 0, and the outputs are zero from that
+edge on. A tap write sampled at or before the first edge at which ``rst_n``
+is sampled 0 is made, and link words sampled at the two edges after it have
+no effect. The minimum reset length is 16 cycles of ``rst_n`` sampled 0,
+which clears every pipeline stage of both levels.
 
 While the internal reset acts, link words are ignored, ``fmt_req_valid``,
 ``smp_valid`` and ``smp_frame`` are 0 and ``smp_data`` is zero, from the
@@ -307,10 +313,11 @@ cycles. The hold-off count is set to 40 by reset. At each later edge, while
 it is not 0, it is set to 40 again when a link word (of either type) was
 sampled and accepted at the previous edge, and otherwise falls by one. Words
 sampled while the internal reset acts are ignored and restart nothing. Once
-it reaches 0
-it stays 0 until the next reset, so normal traffic never stops requests.
-Configuration words are accepted from edge R+3 on, and each of them sent
-during the hold-off restarts the count.
+it reaches 0 it stays 0 until the next reset, so normal traffic never stops
+requests. Configuration words are accepted from edge R+3 on, and each of
+them sent during the hold-off restarts the count. A reset of the encoder
+must be covered by a reset of the shaper (at least 16 cycles of ``rst_n`` at
+0) that ends no earlier than the encoder's.
 
 Reset of the partition alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +348,8 @@ port          dir   width use
 ``tap_write`` in    1     write the tap set at ``tap_addr``
 ``tap_addr``  in    6     slot index
 ``eq_data``   out   128   symbols 4k to 4k+3, symbol p in bits 32p+31:32p
-                          laid out as in ``smp_data``
+                          laid out as in ``smp_data``; free when the word
+                          was not valid
 ``eq_clip``   out   5     clipped outputs of this word, 0 to 16; 0 when the
                           word was not valid
 ``scan_en``   in    1     scan shift enable
@@ -354,9 +362,12 @@ port          dir   width use
 launched, and the taps read with the word are held for the slot's second
 word. A reset of the partition keeps the held taps, and a tap read sampled
 with ``rst_n`` at 0 or while the partition's reset acts leaves them
-unchanged. A data word sampled without a tap read uses the held taps. The
-partition's four 64x28 macros hold one 112-bit set a slot, macro m holding
-bits 28m+27:28m.
+unchanged. The partition's reset acts from the edge after ``rst_n`` is first
+sampled 0 up to and including the first edge at which it is sampled 1. A tap
+write sampled with ``rst_n`` at 0 before the reset acts is made, and one
+sampled while it acts is ignored. A data word sampled without a tap read
+uses the held taps. The partition's four 64x28 macros hold one 112-bit set a
+slot, macro m holding bits 28m+27:28m.
 
 Shared resources
 ----------------
@@ -372,6 +383,6 @@ commit and pending copy, one edge the copy takes the old pending set, the
 configuration word inside a slot  accepted; the slot's second word keeps the
                                   slot's taps, format and neighbours across
                                   a one-cycle gap
-data word with no request         dropped
+data word that no request awaits  dropped
 ``RUN`` cleared mid-frame         the frame is requested to its last slot
 ================================= =============================================
