@@ -52,25 +52,41 @@ flat-timing:
 	$(call timing_session,scripts/timing/flat.tcl,$(TIMING_OUT)/flat_timing/$(mode)_$(corner).log))) \
 	exit $$status
 
-# partition port slack, flat against the partition alone, mode func
+# partition port slack, flat against the partition alone, each corner and mode
+# Mode func keeps its file names, port_slack_SS and _FF, which the second
+# budget reads; another mode puts its name ahead of the corner.
+# A port group that a mode must time fails where it shows none.
+TIMING_TOP_SDC_func ?= constraints/txs_shaper_func.sdc
+TIMING_TOP_SDC_shift ?= constraints/txs_shaper_shift.sdc
+TIMING_PARTITION_SDC_func ?= constraints/txs_preeq_func.sdc
+TIMING_PARTITION_SDC_shift ?= constraints/txs_preeq_shift.sdc
+TIMING_REQUIRED_GROUPS_func ?=
+TIMING_REQUIRED_GROUPS_shift ?= scan_en
+
+port_slack_name = $(if $(filter func,$(1)),,$(1)_)$(2)
+
+# session settings and runs of a corner and mode
 # The tables are removed first: a session that stopped on a SPEF once left
 # the table step printing the figures of the run before.
+port_slack_run = rm -f $(TIMING_OUT)/port_slack/flat_$(3).tsv $(TIMING_OUT)/port_slack/alone_$(3).tsv; \
+	$(call timing_flat_env,$(1)) TIMING_MODE=$(2) TIMING_SDC=$(TIMING_TOP_SDC_$(2)) \
+	TIMING_TABLE=$(TIMING_OUT)/port_slack/flat_$(3).tsv \
+	$(call timing_session,scripts/timing/port_slack.tcl,$(TIMING_OUT)/port_slack/flat_$(3).log) \
+	$(call timing_alone_env,$(1)) TIMING_MODE=$(2) TIMING_SDC=$(TIMING_PARTITION_SDC_$(2)) \
+	TIMING_TABLE=$(TIMING_OUT)/port_slack/alone_$(3).tsv \
+	$(call timing_session,scripts/timing/port_slack.tcl,$(TIMING_OUT)/port_slack/alone_$(3).log) \
+	TIMING_CORNER=$(1) TIMING_MODE=$(2) TIMING_REQUIRED_GROUPS="$(TIMING_REQUIRED_GROUPS_$(2))" \
+	TIMING_PARTITIONS="$(TIMING_PARTITIONS)" \
+	TIMING_FLAT_TABLE=$(TIMING_OUT)/port_slack/flat_$(3).tsv \
+	TIMING_ALONE_TABLE=$(TIMING_OUT)/port_slack/alone_$(3).tsv \
+	TIMING_OUTPUT=$(TIMING_OUT)/port_slack/port_slack_$(3) \
+	$(call timing_session,scripts/timing/port_slack_table.tcl,$(TIMING_OUT)/port_slack/table_$(3).log)
+
 port-slack:
 	@mkdir -p $(TIMING_OUT)/port_slack
 	@status=0; \
-	$(foreach corner,$(TIMING_CORNERS),\
-	rm -f $(TIMING_OUT)/port_slack/flat_$(corner).tsv $(TIMING_OUT)/port_slack/alone_$(corner).tsv; \
-	$(call timing_flat_env,$(corner)) TIMING_MODE=func TIMING_SDC=constraints/txs_shaper_func.sdc \
-	TIMING_TABLE=$(TIMING_OUT)/port_slack/flat_$(corner).tsv \
-	$(call timing_session,scripts/timing/port_slack.tcl,$(TIMING_OUT)/port_slack/flat_$(corner).log) \
-	$(call timing_alone_env,$(corner)) TIMING_MODE=func TIMING_SDC=constraints/txs_preeq_func.sdc \
-	TIMING_TABLE=$(TIMING_OUT)/port_slack/alone_$(corner).tsv \
-	$(call timing_session,scripts/timing/port_slack.tcl,$(TIMING_OUT)/port_slack/alone_$(corner).log) \
-	TIMING_CORNER=$(corner) TIMING_PARTITIONS="$(TIMING_PARTITIONS)" \
-	TIMING_FLAT_TABLE=$(TIMING_OUT)/port_slack/flat_$(corner).tsv \
-	TIMING_ALONE_TABLE=$(TIMING_OUT)/port_slack/alone_$(corner).tsv \
-	TIMING_OUTPUT=$(TIMING_OUT)/port_slack/port_slack_$(corner) \
-	$(call timing_session,scripts/timing/port_slack_table.tcl,$(TIMING_OUT)/port_slack/table_$(corner).log)) \
+	$(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),\
+	$(call port_slack_run,$(corner),$(mode),$(call port_slack_name,$(mode),$(corner))))) \
 	exit $$status
 
 # clock insertion and skew at SS
@@ -92,6 +108,12 @@ TIMING_CASE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TIMI
 	TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top.spef TIMING_PARTITION_SPEF=$(TIMING_CASES)/flat_preeq.spef \
 	TIMING_THREADS=1 TIMING_DEVELOPMENT=0
 
+# The good case and the cases of mode shift take the top with a hold buffer
+# on scan_en; the other bad cases keep the plain top that their parasitics
+# were written for.
+TIMING_CASE_SCAN_ENABLE = TIMING_TOP_NETLIST=$(TIMING_CASES)/flat_top_scan_enable.v \
+	TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top_scan_enable.spef
+
 # A bad case: target, case name, make arguments, expected line.
 define timing_bad_case
 	@echo "bad case $(2)"
@@ -104,7 +126,8 @@ checks-timing-bad:
 	@rm -rf $(TIMING_CASES)
 	python3 tests/cases/flat_case.py $(TIMING_CASES) --variant slow --variant late_window --variant unannotated \
 		--variant clock_late --variant clock_skew
-	$(TIMING_CASE) flat-timing port-slack clock-tree TIMING_OUT=$(TIMING_CASE_OUT)/good \
+	python3 tests/cases/flat_case_scan_enable.py $(TIMING_CASES)
+	$(TIMING_CASE) flat-timing port-slack clock-tree TIMING_OUT=$(TIMING_CASE_OUT)/good $(TIMING_CASE_SCAN_ENABLE) \
 		>$(TIMING_CASE_OUT)/good.log 2>&1 || { cat $(TIMING_CASE_OUT)/good.log; exit 1; }
 	@grep -E ': (PASSED|FAILED)' $(TIMING_CASE_OUT)/good.log
 	$(call timing_bad_case,flat-timing,flat_slow_path,TIMING_CORNERS=SS TIMING_MODES=func \
@@ -123,6 +146,10 @@ checks-timing-bad:
 		TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top_slow.spef,^FAIL u_preeq_[01]/win_data: flat setup -)
 	$(call timing_bad_case,port-slack,port_slack_worse_flat,TIMING_CORNERS=SS \
 		TIMING_TOP_SPEF=$(TIMING_CASES)/flat_top_late_window.spef,^FAIL u_preeq_1/win_data: setup [0-9.]+ ps worse flat than alone)
+	$(call timing_bad_case,port-slack,port_slack_scan_held_flat,TIMING_CORNERS=SS TIMING_MODES=shift $(TIMING_CASE_SCAN_ENABLE) \
+		TIMING_TOP_SDC_shift=tests/cases/shaper_scan_held.sdc,^FAIL u_preeq_[01]/scan_en: no constrained path in mode shift.*flat: setup none)
+	$(call timing_bad_case,port-slack,port_slack_scan_held_alone,TIMING_CORNERS=FF TIMING_MODES=shift $(TIMING_CASE_SCAN_ENABLE) \
+		TIMING_PARTITION_SDC_shift=tests/cases/preeq_scan_held.sdc,^FAIL u_preeq_[01]/scan_en: no constrained path in mode shift.*alone: setup none)
 	$(call timing_bad_case,clock-tree,clock_tree_skew,TIMING_TOP_SPEF=$(TIMING_CASES)/clock_tree_skew.spef,^FAIL skew .* is above 100 ps)
 	$(call timing_bad_case,clock-tree,clock_tree_late,TIMING_TOP_SPEF=$(TIMING_CASES)/clock_tree_late.spef,^FAIL insertion .* is above 595 ps)
 	$(SECOND_BUDGET) tests/cases/second_budget_SS.csv tests/cases/second_budget_FF.csv \

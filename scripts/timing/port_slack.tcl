@@ -40,4 +40,4 @@ foreach row $rows { puts $out [join $row \t] }
 close $out
 puts "[llength $rows] ports written to $table"
 
-finish "port slack $corner [expr {[llength $partitions] ? {flat} : {partition alone}}]"
+finish "port slack $mode $corner [expr {[llength $partitions] ? {flat} : {partition alone}}]"

@@ -21,6 +21,11 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
+proc slack_text {value} {
+  set text [ps $value]
+  return [expr {$text eq "none" ? $text : "$text ps"}]
+}
+
 proc group_of {port} {
   regsub {\[\d+\]$} $port {} group
   return $group
@@ -53,6 +58,8 @@ proc read_rows {path} {
 }
 
 set corner [setting TIMING_CORNER]
+set mode [setting TIMING_MODE]
+set required [setting TIMING_REQUIRED_GROUPS]
 set partitions [setting TIMING_PARTITIONS]
 set flat [read_rows [setting TIMING_FLAT_TABLE]]
 set alone [read_rows [setting TIMING_ALONE_TABLE]]
@@ -61,6 +68,9 @@ set output [setting TIMING_OUTPUT]
 if {[dict keys $alone] ne "alone"} { stop "the partition's own table holds [dict keys $alone]" }
 set alone [dict get $alone alone]
 set groups [lsort [dict keys $alone]]
+foreach group $required {
+  if {$group ni $groups} { fail "$group, which mode $mode must time, is not a port of the partition alone" }
+}
 
 # Setup is judged at SS and hold at FF, where each is signed off; the other
 # figures are shown only. Any corner but FF reads the slow libraries, as SS.
@@ -88,6 +98,14 @@ foreach instance $partitions {
     set notes {}
     foreach {flat_figure alone_figure} [list $setup $alone_setup $hold $alone_hold] {
       if {abs($flat_figure) > 1e20 && abs($alone_figure) < 1e20} { lappend notes "no flat path"; break }
+    }
+    if {$group in $required} {
+      set figures [lmap figure [list $setup $hold $alone_setup $alone_hold] { slack_text $figure }]
+      if {"none" in $figures} {
+        lappend notes "untimed in mode $mode"
+        fail "$instance/$group: no constrained path in mode $mode, which must time it\
+          ([format "flat: setup %s, hold %s; alone: setup %s, hold %s" {*}$figures])"
+      }
     }
     if {$setup < 0 || $hold < 0} {
       lappend notes "negative"
@@ -128,14 +146,20 @@ proc cells {widths values} {
 
 file mkdir [file dirname $output]
 set stream [open $output.rst w]
+# The func tables keep their title from before mode shift was timed, so
+# that they still equal the copies kept in runs/.
 set title "Partition port slack at $corner"
+if {$mode ne "func"} { append title " in mode $mode" }
 puts $stream $title
 puts $stream [string repeat = [string length $title]]
 puts $stream ""
 puts $stream "Worst slack in ps of each port group of every partition instance, timed flat through the top with"
-puts $stream "extracted parasitics, against the partition alone with its budget constraints in mode func."
+puts $stream "extracted parasitics, against the partition alone with its budget constraints in mode $mode."
 puts $stream "A group without a constrained path shows none. A note marks each group whose $rule_check slack is"
 puts $stream "more than $rule_limit ps worse flat than alone, which breaks the rule at $corner."
+if {[llength $required]} {
+  puts $stream "Mode $mode must time [join $required {, }]: a none in such a row, flat or alone, fails the check."
+}
 puts $stream ""
 puts $stream [rule $widths]
 puts $stream [cells $widths $header]
@@ -151,8 +175,8 @@ close $stream
 
 puts "[llength $rows] rows written to $output.rst and $output.csv"
 if {[llength $failures]} {
-  puts "port slack $corner: FAILED ([llength $failures] failures)"
+  puts "port slack $mode $corner: FAILED ([llength $failures] failures)"
   exit 1
 }
-puts "port slack $corner: PASSED"
+puts "port slack $mode $corner: PASSED"
 exit 0

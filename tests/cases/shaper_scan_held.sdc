@@ -1,0 +1,4 @@
+source constraints/txs_shaper_shift.sdc
+
+# mode shift before commit d15acb0
+set_case_analysis 1 [get_ports scan_en]
