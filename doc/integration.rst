@@ -167,24 +167,35 @@ An input delay is the time that the sender takes from its clock edge to the
 pin. An output delay is the time that the receiver needs from the pin to its
 capture register, setup included. Both count from the mean arrival of ``clk``
 at the block's registers, so the encoder and the interpolator are assumed to
-be clocked at that arrival. The same budgets apply in both modes.
+be clocked at that arrival. The budgets apply in both modes, except that
+``scan_en`` is held at 0 in mode ``func`` and timed only in mode ``shift``.
 
 ============================================ ====== ======== ======== =====================
-ports                                        dir    max      min      block keeps in func
+ports                                        dir    max      min      block keeps
 ============================================ ====== ======== ======== =====================
 ``enc_valid``, ``enc_type``, ``enc_data``    in     450 ps   0 ps     520 ps pin to register
 ``fmt_req_valid``, ``fmt_req_format``        out    400 ps   0 ps     570 ps register to pin
 ``smp_valid``, ``smp_frame``, ``smp_data``   out    550 ps   0 ps     420 ps register to pin
-``scan_en``, ``scan_in``                     in     450 ps   0 ps     520 ps pin to register
+``scan_en``                                  in     450 ps   0 ps     9,520 ps pin to register,
+                                                                      in ``shift`` only
+``scan_in``                                  in     450 ps   0 ps     520 ps pin to register
 ``scan_out``                                 out    550 ps   0 ps     420 ps register to pin
 ============================================ ====== ======== ======== =====================
 
 The block's share is the 1,000 ps cycle less the budget and the 30 ps of
-setup uncertainty. Hold is checked with 8 ps of uncertainty. The minimum
-delays are 0 ps, so the block meets hold with data that changes at the clock
-edge, and a receiver with a hold requirement must cover it on its own side.
-Setup is checked at SS and hold at SS and FF, with 5% early and late derates
-on cells and nets.
+setup uncertainty, and for ``scan_en`` the 10,000 ps cycle of mode
+``shift``. ``scan_en`` is timed from its pin to the SE pins of every scan
+flop and clock gate, setup and hold, so a scan test can switch between shift
+and capture at the shift clock. A capture at 1.0 GHz right after the switch
+is not timed. The partition meets its share with 8,370.5 ps of setup at SS
+and 48.3 ps of hold at FF from its ``scan_en`` pin (run ``preeq_route_11``).
+The top is not yet signed off in this mode; on the database of the second
+repair round of run ``shaper_route_23`` its paths from ``scan_en`` were
+estimated at 6,889.7 ps of setup at SS and 29.8 ps of hold at FF. Hold is
+checked with 8 ps of uncertainty. The minimum delays are 0 ps, so the block
+meets hold with data that changes at the clock edge, and a receiver with a
+hold requirement must cover it on its own side. Setup is checked at SS and
+hold at SS and FF, with 5% early and late derates on cells and nets.
 
 ``rst_n`` is asynchronous at the pin. Its wire to the first synchronizer
 stage is bounded at 500 ps, counted from the clock edge at the pin, and it
@@ -302,7 +313,9 @@ Hand-off views
 --------------
 
 The views come from the routed databases with their extracted parasitics and
-built trees, one corner a session. The Liberty views time mode ``func``.
+built trees, one corner a session. The Liberty views serve both modes. They
+are written with ``scan_en`` free, so they carry its setup and hold arcs,
+which a chip in mode ``func`` removes again by holding ``scan_en`` at 0.
 
 ============================ ===================================================
 make target                  builds
@@ -342,7 +355,10 @@ build/handoff/txs_shaper  ``6_final.gds`` with the partitions merged, ``6_final.
 ========================= ==============================================================
 
 The views of release 1.0 were written by the ``make signoff`` of its
-release run.
+release run, before the views took ``scan_en`` free, so they have no arcs on
+it. The partition's views of run ``preeq_route_11`` have them, and at SS
+and FF differ in nothing else from views written the old way from the same
+database.
 
 Estimates and pending figures
 -----------------------------

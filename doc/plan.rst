@@ -270,12 +270,15 @@ Modes
 ~~~~~
 
 ``func`` runs at 1.0 GHz with ``scan_en`` held at 0 by case analysis.
-``shift`` runs at 100 MHz with ``scan_en`` held at 1. Full scan uses SDFH
-flops, which have only QN, so each flop passes its bit on inverted and a
-chain of odd length inverts. They are swapped in by a
-database script after synthesis because the flow's scan replacement fails on
-this kit. Every register is reset synchronously, since no scan flop of the
-kit has an asynchronous reset.
+``shift`` runs at 100 MHz with ``scan_en`` free, so the enable is timed from
+its pin to the SE pins of the scan flops and clock gates, and the switch
+between shift and capture is timed at that clock. The timing views of both
+levels are written with ``scan_en`` free, so they carry its arcs. Full scan
+uses SDFH flops, which have only QN, so each flop passes its bit on inverted
+and a chain of odd length inverts. They are swapped in by a database script
+after synthesis because the flow's scan replacement fails on this kit. Every
+register is reset synchronously, since no scan flop of the kit has an
+asynchronous reset.
 
 Power
 -----

@@ -6,13 +6,13 @@ txs_preeq,cell_area_um2,3762.18
 txs_preeq,core_area_um2,6600.22
 txs_preeq,die_area_um2,7375.88
 txs_preeq,excepted_endpoints,0
-txs_preeq,exceptions,2
+txs_preeq,exceptions,1
 txs_preeq,hold_slack_ns,0.004504
 txs_preeq,period_ns,1
 txs_preeq,power_mw,26.4878
 txs_preeq,setup_slack_ns,0.020353
 txs_preeq,synth_cells,25896
-txs_preeq,timed_endpoints,6186
+txs_preeq,timed_endpoints,7593
 txs_preeq,wire_length_um,96775.3
 txs_shaper,bench_cycles,3182
 txs_shaper,bench_latency_cycles,10

@@ -18,7 +18,19 @@ passed, top 29) with every own check passing, and `signoff run
 --release` passed at both levels (partition 29 checks passed, top
 30). The run built the same layout as `shaper_route_21`, byte for
 byte up to the dates in its files, and its figures are those below
-(runs/release_1.rst). Figures through the tap macros use their typical-only
+(runs/release_1.rst).
+
+Since release 1.0, mode `shift` times `scan_en` at both levels and the timing
+views carry its arcs (commit d15acb0), and the interface states nine more
+cases (commit 6b46fd8). With these constraints the partition is signed off
+again (run `preeq_route_11` of commit fd3501b: SIGNOFF PASS, 28 passed, its
+layout equal to release 1.0's). The top is not yet signed off with them:
+its run `shaper_route_23` rebuilt release 1.0's layout byte for byte up to
+the routed database and repeated its first two repair rounds,
+and stopped with the session before sign-off (runs/shift_timing.rst). The
+table gives release 1.0's figures.
+
+Figures through the tap macros use their typical-only
 view with a 10% derate, and the macros' power is the specification's
 1.0 mW each, so those slacks, the power and the drops are estimates.
 
@@ -41,7 +53,7 @@ view with a 10% derate, and the macros' power is the specification's
 | port register skew, clock pin slew at TT | 50 ps, 60 ps | 20.3 ps, 35.4 ps |
 | clock insertion, skew across both levels | 595 ps, 100 ps | 511.2 ps, 97.8 ps |
 | flat timing, func | 0 | setup +7.3 ps at SS, hold +4.5 ps at FF |
-| partition port slack | no path 25 ps worse flat than alone | passes at SS and FF |
+| partition port slack | no path 25 ps worse flat than alone | passes at SS and FF (mode func) |
 | SLVT share | at most 28% | 6.73% whole design, 2.68% top |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows |
 | power at SS, workload | estimate | 243.0 mW, 26.49 mW in each partition |
@@ -61,6 +73,18 @@ coverage (100% of lines and branches at both levels), both levels from RTL
 to GDS with sign-off passed, the hand-off views of both levels
 (`make handoff`), and the own checks of the targets that sign-off does not
 judge, each with a bad case that fails.
+
+Open:
+
+- the top's sign-off with `scan_en` timed in mode shift, and `make
+  flat-timing` and `make port-slack` across both levels in that mode. The
+  partition alone has 8,370.5 ps of setup at SS and 48.3 ps of hold at FF
+  on `scan_en` (`preeq_route_11`). On the database of `shaper_route_23`'s
+  second repair round, an estimate, the top reaches the partitions'
+  `scan_en` pins with at least 6,889.7 ps of setup at SS and 228.9 ps of
+  hold at FF, and its own scan flops with 29.8 ps of hold at FF. Until the
+  top's sign-off runs, release 1.0's figures stand for mode func and for
+  the chains, not for `scan_en`.
 
 Open, with its row in signoff/pending:
 
@@ -85,7 +109,6 @@ Weaknesses:
   only on the routed database;
 - the drops assume bumps on a 50 um grid centred on the block; the chip's
   bump grid must match it, or the drop is judged again;
-- the top's views time mode func only;
 - the budget hold measures first in each repair round, so the round's
   later changes to a path are only seen by the next round;
 - the clock trim sets the partition pins by threshold voltage alone, so a
@@ -117,14 +140,15 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make checks-sim` | scan shift through every chain, the four-state run, the power loop, with their bad cases |
 | `make slvt-share channel-widths ir-sum` | SLVT share, channel widths, the drops of both levels added |
-| `make flat-timing port-slack clock-tree` | flat timing, port slack by instance, insertion and skew across both levels |
+| `make flat-timing port-slack clock-tree` | flat timing, port slack by instance in modes func and shift, insertion and skew across both levels |
 | `make checks-layout-bad checks-timing-bad` | the bad cases of the layout and timing checks |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
-on the placed partition and on the top's synthesized netlist. It passed on a clean clone of commit 79eef4c with an empty HOME in 6 min
-1 s.
+on the placed partition and on the top's synthesized netlist. It passed on a
+clean clone of commit fd3501b with an empty HOME in 7 min 32 s, beside the
+top's repair rounds.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes. In the release run a
@@ -133,7 +157,10 @@ clean `make signoff` took 5 h 05 min on 15 cores: the partition's layout
 first final report 56 minutes, its four repair rounds 42, 30, 27 and 24
 minutes, the two closing passes 24 each, the trim, final report and GDS 6,
 its sign-off 27 beside the hand-off views, and the own checks 22 minutes.
-`make release` took 13 minutes for the partition and 27 for the top. Each
+`make release` took 13 minutes for the partition and 27 for the top. On the
+machine of run `shaper_route_23` the partition's layout took 29 minutes and
+the first two repair rounds 58 and 42 minutes, about 1.4 times the release
+run's, so a clean `make signoff` there takes about seven hours. Each
 round and pass is a stage that saves its database, so a stopped run is
 taken up again with `SIGNOFF_RESUME=1 make signoff` in the same checkout and
 build folder.
