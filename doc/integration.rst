@@ -189,9 +189,9 @@ flop and clock gate, setup and hold, so a scan test can switch between shift
 and capture at the shift clock. A capture at 1.0 GHz right after the switch
 is not timed. The partition meets its share with 8,370.5 ps of setup at SS
 and 48.3 ps of hold at FF from its ``scan_en`` pin (run ``preeq_route_11``).
-The top is not yet signed off in this mode; on the database of the second
+The top is not yet signed off in this mode; on the database of the fourth
 repair round of run ``shaper_route_23`` its paths from ``scan_en`` were
-estimated at 6,889.7 ps of setup at SS and 29.8 ps of hold at FF. Hold is
+estimated at 6,884.1 ps of setup at SS and 30.5 ps of hold at FF. Hold is
 checked with 8 ps of uncertainty. The minimum delays are 0 ps, so the block
 meets hold with data that changes at the clock edge, and a receiver with a
 hold requirement must cover it on its own side. Setup is checked at SS and

@@ -57,13 +57,16 @@ top synthesis to global route       20:10         20:30         ``5_1_grt.odb`` 
 top detailed routing, fill, report  20:30         21:16         ``6_0_fill.odb`` equal to release 1.0's
 top repair round 1                  21:16         22:14         3,383 cells changed, 6,290 nets, as before
 top repair round 2                  22:14         22:57         1,375 cells changed, 2,492 nets, as before
+top repair round 3                  22:57         23:37         279 cells changed, 511 nets, as before
+top repair round 4                  23:37         00:15         26 cells changed, 52 nets, as before
 =================================== ============= ============= =========================================
 
 Each round's first line (setup, TNS and hold before the round) and its
 count of changed cells and routed nets equal those of release 1.0's run
-(runs/shaper_closure.rst). The run was stopped with the session, before the
-top's sign-off, so the top is not signed off with these constraints and
-the own checks of both levels together were not run on it.
+(runs/shaper_closure.rst), and the fourth round's database equals release
+1.0's. The run was stopped with the session in the first closing pass,
+before the top's sign-off, so the top is not signed off with these
+constraints and the own checks of both levels together were not run on it.
 
 Databases against release 1.0
 -----------------------------
@@ -75,6 +78,7 @@ partition ``6_final``   f64746a0970641187006f6521a2d60c3     equal
 ``5_1_grt.odb``         2f3ec0e2ef7101bdb2005be022eb330e     equal
 ``5_route.odb``         d8822cb23969f0c8a076555b7510dddc     equal
 ``6_0_fill.odb``        d8822cb23969f0c8a076555b7510dddc     equal
+``6_round_4.odb``       8dd8ee117e20a6441c03775b200f6421     equal
 ======================= ==================================== ==============================
 
 Results
@@ -91,16 +95,17 @@ SS, hold +4.5 ps at FF).
 =================================================== ============ ================
 partition alone, setup at SS (``make port-slack``)  none         8,370.5 ps
 partition alone, hold at FF                         none         48.3 ps
-top, setup to the partitions' pins at SS            none         6,889.7 ps (est.)
-top, hold to the partitions' pins at FF             none         228.9 ps (est.)
-top, hold to its own scan flops at FF               none         29.8 ps (est.)
+top, setup to the partitions' pins at SS            none         6,884.1 ps (est.)
+top, hold to the partitions' pins at FF             none         235.4 ps (est.)
+top, hold to its own scan flops at FF               none         30.5 ps (est.)
 =================================================== ============ ================
 
 The partition figures come from ``make port-slack``'s partition-alone
 sessions on the sign-off outputs of ``preeq_route_11``. The top's are
 estimates: OpenROAD with the new partition views and the shift SDC on the
-database and SPEF of the second repair round of ``shaper_route_23``,
-before rounds 3 and 4, the closing passes and the clock trim. Its worst
+database and SPEF of the fourth repair round of ``shaper_route_23`` (equal
+to release 1.0's), before the closing passes and the clock trim. On that
+database the worst hold of any path in mode shift at FF was 20.0 ps. Its worst
 hold path from ``scan_en`` ends at the SE pin of the reset synchronizer's
 second stage (``u_reset/u_sync/stage_1``). The top's own sign-off with the
 shift SDC, ``make flat-timing`` and ``make port-slack`` across both levels,

@@ -26,8 +26,8 @@ cases (commit 6b46fd8). With these constraints the partition is signed off
 again (run `preeq_route_11` of commit fd3501b: SIGNOFF PASS, 28 passed, its
 layout equal to release 1.0's). The top is not yet signed off with them:
 its run `shaper_route_23` rebuilt release 1.0's layout byte for byte up to
-the routed database and repeated its first two repair rounds,
-and stopped with the session before sign-off (runs/shift_timing.rst). The
+the database of the fourth repair round, and stopped with the session in
+the closing passes, before sign-off (runs/shift_timing.rst). The
 table gives release 1.0's figures.
 
 Figures through the tap macros use their typical-only
@@ -80,9 +80,9 @@ Open:
   flat-timing` and `make port-slack` across both levels in that mode. The
   partition alone has 8,370.5 ps of setup at SS and 48.3 ps of hold at FF
   on `scan_en` (`preeq_route_11`). On the database of `shaper_route_23`'s
-  second repair round, an estimate, the top reaches the partitions'
-  `scan_en` pins with at least 6,889.7 ps of setup at SS and 228.9 ps of
-  hold at FF, and its own scan flops with 29.8 ps of hold at FF. Until the
+  fourth repair round, an estimate, the top reaches the partitions'
+  `scan_en` pins with at least 6,884.1 ps of setup at SS and 235.4 ps of
+  hold at FF, and its own scan flops with 30.5 ps of hold at FF. Until the
   top's sign-off runs, release 1.0's figures stand for mode func and for
   the chains, not for `scan_en`.
 
