@@ -64,9 +64,11 @@ top repair round 4                  23:37         00:15         26 cells changed
 Each round's first line (setup, TNS and hold before the round) and its
 count of changed cells and routed nets equal those of release 1.0's run
 (runs/shaper_closure.rst), and the fourth round's database equals release
-1.0's. The run was stopped with the session in the first closing pass,
-before the top's sign-off, so the top is not signed off with these
-constraints and the own checks of both levels together were not run on it.
+1.0's. The run was stopped at 00:16 as the first closing pass began, since
+the two passes, the clock trim and the top's sign-off (about 1 h 50 min at
+this machine's pace) could not end within the session. The top is thus not
+signed off with these constraints, and the own checks of both levels
+together were not run on it.
 
 Databases against release 1.0
 -----------------------------

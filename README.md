@@ -26,8 +26,9 @@ cases (commit 6b46fd8). With these constraints the partition is signed off
 again (run `preeq_route_11` of commit fd3501b: SIGNOFF PASS, 28 passed, its
 layout equal to release 1.0's). The top is not yet signed off with them:
 its run `shaper_route_23` rebuilt release 1.0's layout byte for byte up to
-the database of the fourth repair round, and stopped with the session in
-the closing passes, before sign-off (runs/shift_timing.rst). The
+the database of the fourth repair round, and was stopped before the
+closing passes, which with the top's sign-off could not end within the
+session (runs/shift_timing.rst). The
 table gives release 1.0's figures.
 
 Figures through the tap macros use their typical-only
