@@ -58,3 +58,17 @@ foreach {group figures} $preeq_budget_second {
     set_output_delay {*}$outside -min [dict get $figures min] $outputs
   }
 }
+
+# scan_en in mode shift
+# Mode func holds scan_en at 0, so this mode alone times it, and the second
+# budget, taken when no mode timed it, has no figure for it: it kept the first
+# budget's 650 ps. The top drives scan_en to the eight partitions and to its
+# own scan flops through one buffered net, and in the flat run of
+# shaper_route_23 (setup at SS) u_preeq_1's scan_en pin had 6,810.5 ps of
+# slack against 8,370.5 ps with this figure at 650 ps: the top's share there
+# is 1,560.0 ps more than the first budget gave. The figure below is that
+# share with 10 ps of margin, as the second budget sets its groups. Hold keeps
+# the first budget's 50 ps, which every instance met flat with at least
+# 245.9 ps at FF against 48.3 ps alone.
+set preeq_scan_enable_shift_max 2220.0
+set_input_delay {*}$outside -max $preeq_scan_enable_shift_max [get_ports scan_en]
