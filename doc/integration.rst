@@ -187,11 +187,15 @@ setup uncertainty, and for ``scan_en`` the 10,000 ps cycle of mode
 ``shift``. ``scan_en`` is timed from its pin to the SE pins of every scan
 flop and clock gate, setup and hold, so a scan test can switch between shift
 and capture at the shift clock. A capture at 1.0 GHz right after the switch
-is not timed. The partition meets its share with 8,370.5 ps of setup at SS
-and 48.3 ps of hold at FF from its ``scan_en`` pin (run ``preeq_route_11``).
-The top is not yet signed off in this mode; on the database of the fourth
-repair round of run ``shaper_route_23`` its paths from ``scan_en`` were
-estimated at 6,884.1 ps of setup at SS and 30.5 ps of hold at FF. Hold is
+is not timed. Signed off in this mode (run ``shaper_route_23``), the top
+reaches the partitions' ``scan_en`` pins with at least 6,882.1 ps of setup
+at SS and 237.0 ps of hold at FF, and its own scan flops with 30.1 ps of
+hold at FF (the hold figures from an OpenROAD session on the final database
+and SPEF, beside sign-off's pass). Inside the top, ``scan_en`` runs through
+one buffered net and reaches the partitions up to 2.6 ns after the edge at
+SS, so the partition's shift SDC budgets its ``scan_en`` at 2,220 ps, and
+the partition meets that with 6,800.4 ps of setup at SS and 48.3 ps of hold
+at FF (run ``preeq_route_11``). Hold is
 checked with 8 ps of uncertainty. The minimum delays are 0 ps, so the block
 meets hold with data that changes at the clock edge, and a receiver with a
 hold requirement must cover it on its own side. Setup is checked at SS and
@@ -358,7 +362,7 @@ The views of release 1.0 were written by the ``make signoff`` of its
 release run, before the views took ``scan_en`` free, so they have no arcs on
 it. The partition's views of run ``preeq_route_11`` have them, and at SS
 and FF differ in nothing else from views written the old way from the same
-database.
+database; the top's views of run ``shaper_route_23`` have them too.
 
 Estimates and pending figures
 -----------------------------

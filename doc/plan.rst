@@ -380,6 +380,13 @@ setup slack (SS) or hold slack (FF) of the instance that set the figure, on
 the first budget. In mode func the scan inputs have a setup figure of their
 own, 755 ps. With ``scan_en`` at 0 the chains carry no data, and mode shift
 times them at 10 ns, while 795 ps left no room for the hold buffers of a
-chain's first flop (run preeq_route_7). The routed partition's clock latency, pin to register mean
+chain's first flop (run preeq_route_7). The second budget was taken while no mode timed
+``scan_en``, so it has no row for it. Mode shift, the only mode that times
+it, gives it a setup figure of its own in the partition's shift SDC:
+2,220.0 ps, the top's share at the worst instance of the flat run of
+shaper_route_23 (u_preeq_1, 6,810.5 ps flat against 8,370.5 ps alone on the
+first figure of 650 ps) with 10 ps of margin. Its hold figure stays at the
+first budget's 50 ps, which every instance met flat with at least 245.9 ps
+at FF. The routed partition's clock latency, pin to register mean
 at SS, is 172.0 ps (planned 180); the top's tree balances to the latency
 that each view records.

@@ -52,5 +52,5 @@ shaper_route_20,txs_shaper,21183 cells and 8 routed partition views of preeq_rou
 shaper_route_21,txs_shaper,21183 cells and 8 routed partition views of preeq_route_9,make signoff on a clean clone of commit 51bfa2d with shaper_route_20's build (closing round in two passes with the eq_clip port paths; clock trim): FAIL only on the stale pending row txs_shaper:electrical; after its removal (commit 8038f64) make signoff again in the same build: PASS at both levels; every own check passes but the overflow,32298,4799,,7.3,0,29.0,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shaper_closure.rst
 preeq_route_10,txs_preeq,D=2 25896 cells,GDS and sign-off in the release run of commit 79eef4c from an empty build folder (8 threads; 6_final.odb equal to preeq_route_9's; PASS; --release PASS),32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,release_1.rst
 shaper_route_22,txs_shaper,21183 cells and 8 routed partition views of preeq_route_10,release run: make signoff on a clean clone of commit 79eef4c with an empty build folder (each repair round and closing pass a stage of its own; 6_round_4.odb and 6_final.odb equal to shaper_route_20's and _21's): PASS at both levels; every own check passes but the overflow; --release PASS at both levels,32298,4799,,7.3,0,29.0,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,release_1.rst
-preeq_route_11,txs_preeq,D=2 25896 cells,GDS and sign-off in make signoff of commit fd3501b from an empty build folder (mode shift times scan_en; views with its arcs; 6_final.odb equal to preeq_route_9's): PASS; 27 passed with the lock out of reach and 28 in a second sign-off that compared it,32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,shift_timing.rst
-shaper_route_23,txs_shaper,21183 cells and 8 routed partition views of preeq_route_11 (with scan_en arcs),make signoff on a clean clone of commit fd3501b from an empty build folder: 5_1_grt.odb and 6_0_fill.odb equal to release 1.0's and 6_round_4.odb equal to release 1.0's; stopped with the session before the top's sign-off,,,,,,,,170 (CUGR M2-M7),,shift_timing.rst
+preeq_route_11,txs_preeq,D=2 25896 cells,GDS and sign-off in make signoff of commit fd3501b from an empty build folder (mode shift times scan_en; views with its arcs; 6_final.odb equal to preeq_route_9's): PASS; 27 passed with the lock out of reach and 28 in a second sign-off that compared it; signed off again at commit 50a5097 (scan_en budget of 2220 ps in the shift SDC): PASS with 28 passed,32739,3762,62.9,20.4,,26.9,4.5,,0 router markers; DRC and LVS pass,shift_timing.rst
+shaper_route_23,txs_shaper,21183 cells and 8 routed partition views of preeq_route_11 (with scan_en arcs),make signoff on a clean clone of commit fd3501b from an empty build folder; stopped with the session after the fourth repair round (6_round_4.odb equal to release 1.0's) and resumed at c05a8d1 and 50a5097: 6_final.odb equal to release 1.0's; sign-off at c05a8d1 FAIL on crossings (rst_n unlisted in mode shift) and at 50a5097 PASS with 29 passed; own checks pass (port-slack in mode shift after the partition's scan_en budget),32298,4799,,7.3,0,29.0,18.8,170 (CUGR M2-M7),0 router markers; DRC and LVS pass,shift_timing.rst

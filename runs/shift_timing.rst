@@ -66,9 +66,69 @@ count of changed cells and routed nets equal those of release 1.0's run
 (runs/shaper_closure.rst), and the fourth round's database equals release
 1.0's. The run was stopped at 00:16 as the first closing pass began, since
 the two passes, the clock trim and the top's sign-off (about 1 h 50 min at
-this machine's pace) could not end within the session. The top is thus not
-signed off with these constraints, and the own checks of both levels
-together were not run on it.
+this machine's pace) could not end within the session.
+
+The next session went on in the same build folder with ``SIGNOFF_RESUME=1
+make signoff``, first on commit c05a8d1 (documents only since fd3501b, so
+no stage's inputs changed), then on commit 50a5097 for the steps that the
+two mends below touched.
+
+=================================== ============= ============= =========================================
+step (resumed)                      start (UTC)   end (UTC)     result
+=================================== ============= ============= =========================================
+top closing passes, trim, GDS       00:36         01:58         ``6_final.odb`` equal to release 1.0's
+hand-off views and files            01:58         02:00         pass
+top sign-off, ``--record``          01:58         02:25         SIGNOFF FAIL, crossings (unlisted/shift)
+own checks, c05a8d1                 02:25         03:14         all pass but ``make port-slack``
+partition sign-off, 50a5097         03:15         03:39         SIGNOFF PASS, 28 passed
+top sign-off, 50a5097               03:39         04:10         SIGNOFF PASS, 29 passed
+``make port-slack``, 50a5097        04:10         04:23         pass, modes func and shift, SS and FF
+``make checks-timing-bad``          04:23         04:28         pass
+hand-off files again, 50a5097       04:28         04:28         pass (new shift SDC in the hand-off)
+=================================== ============= ============= =========================================
+
+The closing passes, the trim and the GDS took 82 minutes, and
+``6_final.odb`` equals release 1.0's (b81828db...). The own checks that
+passed on c05a8d1 (``slvt-share``, ``channel-widths``, ``ir-sum``,
+``flat-timing``, ``clock-tree``, ``checks-sim``, ``checks-layout-bad``)
+read no file that 50a5097 changed, and were kept.
+
+Crossings in mode shift
+-----------------------
+
+The top's first sign-off failed one check::
+
+    FAIL  crossings    4 of 5 items passed, 102 s
+            fail unlisted/shift: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset.u_sync.stage_1 (clk).
+
+The reset's entry named mode func alone. While the shift SDC held
+``scan_en`` at 1, the first synchronizer stage took its scan input in mode
+shift and the search found no path from ``rst_n``; with ``scan_en`` free,
+the search takes it at 0 (the configuration's ``[[inserted]]`` hold) and
+finds the same two-flop synchronizer as in mode func. Commit 4163355 lists
+the entry for both modes. ``signoff run --only crossings`` on the same build
+then passed, and so did the full sign-off of 50a5097.
+
+Partition budget for scan_en in mode shift
+------------------------------------------
+
+``make port-slack`` on c05a8d1 passed mode func at SS and FF and mode shift
+at FF, and failed mode shift at SS on every instance::
+
+    FAIL u_preeq_1/scan_en: setup 1560.0 ps worse flat than alone (6810.5 ps flat, 8370.5 ps alone; limit 25 ps)
+    FAIL u_preeq_4/scan_en: setup 388.8 ps worse flat than alone (7981.7 ps flat, 8370.5 ps alone; limit 25 ps)
+    FAIL u_preeq_5/scan_en: setup 382.6 ps worse flat than alone (7987.9 ps flat, 8370.5 ps alone; limit 25 ps)
+
+(five more rows, 481.2 to 1,310.9 ps). The second budget was derived while
+no mode timed ``scan_en``, so the partition's shift SDC still gave it the
+first budget's 650 ps. The top drives ``scan_en`` to the eight partitions
+and its own scan flops through one buffered net (about 25 BUFx16f in a row
+at SS), which reaches ``u_preeq_1``'s pin 2,641 ps after the clock edge.
+Commit 50a5097 gives ``scan_en`` a budget of its own in the partition's
+shift SDC: the top's share at the worst instance, 650 + 1,560.0 ps, with
+10 ps of margin, 2,220.0 ps, as the second budget sets its groups. Hold
+keeps 50 ps: flat, every instance had at least 245.9 ps at FF, against
+48.3 ps alone. The flow and func SDCs and the layouts are unchanged.
 
 Databases against release 1.0
 -----------------------------
@@ -81,6 +141,7 @@ partition ``6_final``   f64746a0970641187006f6521a2d60c3     equal
 ``5_route.odb``         d8822cb23969f0c8a076555b7510dddc     equal
 ``6_0_fill.odb``        d8822cb23969f0c8a076555b7510dddc     equal
 ``6_round_4.odb``       8dd8ee117e20a6441c03775b200f6421     equal
+``6_final.odb``         b81828db5c97f3b9711361ba66183d92     equal
 ======================= ==================================== ==============================
 
 Results
@@ -88,32 +149,40 @@ Results
 
 The partition's sign-off now times 7,593 endpoints, 1,407 more than with
 ``scan_en`` held in both modes (the partition has 1,403 scan flops, and its
-clock gates take ``scan_en`` too). It counts one exception, where it counted two (the case
-analysis of mode shift). Its slack figures are unchanged (setup +20.4 ps at
-SS, hold +4.5 ps at FF).
+clock gates take ``scan_en`` too). It counts one exception, where it counted
+two (the case analysis of mode shift). The top's sign-off times 28,301
+endpoints (23,500 in release 1.0's run) and counts five exceptions (six).
+The slack figures of mode func are unchanged at both levels (partition
+setup +20.4 ps at SS, hold +4.5 ps at FF; top +7.3 ps and +18.8 ps).
 
 =================================================== ============ ================
 ``scan_en`` in mode shift                           before       this run
 =================================================== ============ ================
-partition alone, setup at SS (``make port-slack``)  none         8,370.5 ps
+partition alone, setup at SS (``make port-slack``)  none         6,800.5 ps
 partition alone, hold at FF                         none         48.3 ps
-top, setup to the partitions' pins at SS            none         6,884.1 ps (est.)
-top, hold to the partitions' pins at FF             none         235.4 ps (est.)
-top, hold to its own scan flops at FF               none         30.5 ps (est.)
+top sign-off, setup to the partitions' pins at SS   none         6,882.1 ps
+top, hold to the partitions' pins at FF             none         237.0 ps
+top, hold to its own scan flops at FF               none         30.1 ps
+flat, setup at the partitions' pins at SS           none         6,810.5 ps
+flat, hold at the partitions' pins at FF            none         245.9 ps
 =================================================== ============ ================
 
 The partition figures come from ``make port-slack``'s partition-alone
-sessions on the sign-off outputs of ``preeq_route_11``. The top's are
-estimates: OpenROAD with the new partition views and the shift SDC on the
-database and SPEF of the fourth repair round of ``shaper_route_23`` (equal
-to release 1.0's), before the closing passes and the clock trim. On that
-database the worst hold of any path in mode shift at FF was 20.0 ps. Its worst
-hold path from ``scan_en`` ends at the SE pin of the reset synchronizer's
-second stage (``u_reset/u_sync/stage_1``). The top's own sign-off with the
-shift SDC, ``make flat-timing`` and ``make port-slack`` across both levels,
-are not run.
+sessions at 50a5097 (sign-off's own setup report reads 6,800.4 ps), with the
+2,220 ps budget; with the first budget's 650 ps they were 8,370.5 ps. The
+top's setup figure is sign-off's (its shift report at SS, path to
+``u_preeq_1/scan_en``). Its hold figures come from an OpenROAD session with
+the partitions' views and the shift SDC on the final database and SPEF,
+since sign-off's hold report lists the worst paths of the mode only, none
+from ``scan_en`` (worst hold in mode shift at FF 18.8 ps, as in mode func);
+the worst hold path from ``scan_en`` ends at the SE pin of the reset
+synchronizer's first stage (``u_reset/u_sync/stage_1``). The flat figures
+are ``make port-slack``'s flat sessions (worst instance ``u_preeq_1`` for
+setup and ``u_preeq_5`` for hold). ``make flat-timing`` in mode shift: setup
++447.8 ps at SS (``rst_n`` to ``u_reset/u_sync/stage_1``, timed at 10 ns),
+hold +4.5 ps at FF (the same tap macro inputs as in mode func).
 
 Before the fix, the new port slack rule fails on every partition instance
 (bad cases ``port_slack_scan_held_flat`` and ``port_slack_scan_held_alone``
-of ``make checks-timing-bad``, which passed on this build, as did ``make
-checks-layout-bad``).
+of ``make checks-timing-bad``, which passed at c05a8d1 and at 50a5097 on
+this build, as did ``make checks-layout-bad`` at c05a8d1).

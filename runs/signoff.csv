@@ -21,7 +21,7 @@ txs_shaper,cell_area_um2,4798.89
 txs_shaper,core_area_um2,101423
 txs_shaper,die_area_um2,102112
 txs_shaper,excepted_endpoints,4
-txs_shaper,exceptions,6
+txs_shaper,exceptions,5
 txs_shaper,hold_slack_ns,0.018821
 txs_shaper,latency_spread_cycles,0
 txs_shaper,max_delays_ns,0.5
@@ -29,5 +29,5 @@ txs_shaper,period_ns,1
 txs_shaper,power_mw,242.956
 txs_shaper,setup_slack_ns,0.007326
 txs_shaper,synth_cells,21183
-txs_shaper,timed_endpoints,23500
+txs_shaper,timed_endpoints,28301
 txs_shaper,wire_length_um,905085

@@ -21,21 +21,23 @@ byte up to the dates in its files, and its figures are those below
 (runs/release_1.rst).
 
 Since release 1.0, mode `shift` times `scan_en` at both levels and the timing
-views carry its arcs (commit d15acb0), and the interface states nine more
-cases (commit 6b46fd8). With these constraints the partition is signed off
-again (run `preeq_route_11` of commit fd3501b: SIGNOFF PASS, 28 passed, its
-layout equal to release 1.0's). The top is not yet signed off with them:
-its run `shaper_route_23` rebuilt release 1.0's layout byte for byte up to
-the database of the fourth repair round, and was stopped before the
-closing passes, which with the top's sign-off could not end within the
-session (runs/shift_timing.rst). The
-table gives release 1.0's figures.
+views carry its arcs (commit d15acb0), the reset's crossing is listed for
+mode shift as well (4163355), the partition's shift SDC gives `scan_en` a
+budget of its own (50a5097), and the interface states nine more cases
+(6b46fd8). With these, both levels are signed off again on release 1.0's
+layout, which the run rebuilt byte for byte: partition run `preeq_route_11`
+and top run `shaper_route_23`, `make signoff` of commit fd3501b from an
+empty build folder, resumed in that folder at c05a8d1 and 50a5097 (SIGNOFF
+PASS at 50a5097: partition 28 checks passed, top 29), with every own check
+passing at 50a5097 (runs/shift_timing.rst). `make release` was not run on
+this run's build. The table's figures are that run's; those of mode func
+equal release 1.0's.
 
 Figures through the tap macros use their typical-only
 view with a 10% derate, and the macros' power is the specification's
 1.0 mW each, so those slacks, the power and the drops are estimates.
 
-| target | limit | release run (`preeq_route_10`, `shaper_route_22`) |
+| target | limit | `preeq_route_11`, `shaper_route_23` |
 |---|---|---|
 | throughput | 32 symbols a cycle | 32.00 (bench `workload`) |
 | latency, labels to samples | at most 12, constant | 10 for every word |
@@ -54,7 +56,9 @@ view with a 10% derate, and the macros' power is the specification's
 | port register skew, clock pin slew at TT | 50 ps, 60 ps | 20.3 ps, 35.4 ps |
 | clock insertion, skew across both levels | 595 ps, 100 ps | 511.2 ps, 97.8 ps |
 | flat timing, func | 0 | setup +7.3 ps at SS, hold +4.5 ps at FF |
-| partition port slack | no path 25 ps worse flat than alone | passes at SS and FF (mode func) |
+| flat timing, shift | 0 | setup +447.8 ps at SS, hold +4.5 ps at FF |
+| `scan_en` in mode shift, top | 0 | setup +6,882.1 ps at SS (sign-off), hold +30.1 ps at FF (own session on the final database) |
+| partition port slack | no path 25 ps worse flat than alone | passes at SS and FF, modes func and shift |
 | SLVT share | at most 28% | 6.73% whole design, 2.68% top |
 | channels between partitions | at most 12 um | 11.988 um columns, 11.340 um rows |
 | power at SS, workload | estimate | 243.0 mW, 26.49 mW in each partition |
@@ -71,21 +75,10 @@ Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
 review table (doc/design_review.rst), the RTL and its freeze (no change
 since commit 5100633), the self-checking bench with its reference model,
 coverage (100% of lines and branches at both levels), both levels from RTL
-to GDS with sign-off passed, the hand-off views of both levels
+to GDS with sign-off passed in modes func and shift (`scan_en` timed in
+shift), the hand-off views of both levels
 (`make handoff`), and the own checks of the targets that sign-off does not
 judge, each with a bad case that fails.
-
-Open:
-
-- the top's sign-off with `scan_en` timed in mode shift, and `make
-  flat-timing` and `make port-slack` across both levels in that mode. The
-  partition alone has 8,370.5 ps of setup at SS and 48.3 ps of hold at FF
-  on `scan_en` (`preeq_route_11`). On the database of `shaper_route_23`'s
-  fourth repair round, an estimate, the top reaches the partitions'
-  `scan_en` pins with at least 6,884.1 ps of setup at SS and 235.4 ps of
-  hold at FF, and its own scan flops with 30.5 ps of hold at FF. Until the
-  top's sign-off runs, release 1.0's figures stand for mode func and for
-  the chains, not for `scan_en`.
 
 Open, with its row in signoff/pending:
 
@@ -160,7 +153,9 @@ its sign-off 27 beside the hand-off views, and the own checks 22 minutes.
 `make release` took 13 minutes for the partition and 27 for the top. On the
 machine of run `shaper_route_23` the partition's layout took 29 minutes and
 the first two repair rounds 58 and 42 minutes, about 1.4 times the release
-run's, so a clean `make signoff` there takes about seven hours. Each
+run's, so a clean `make signoff` there takes about seven hours; there the
+closing passes, trim and GDS took 82 minutes, the top's sign-off 31 and the
+own checks 49. Each
 round and pass is a stage that saves its database, so a stopped run is
 taken up again with `SIGNOFF_RESUME=1 make signoff` in the same checkout and
 build folder.
