@@ -141,7 +141,7 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
 on the placed partition and on the top's synthesized netlist. It passed on a
-clean clone of commit b36db28 with an empty HOME in 9 min 17 s.
+clean clone of commit 1e82ee9 with an empty HOME in 9 min 27 s.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes. In the release run a
