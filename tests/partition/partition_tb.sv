@@ -245,8 +245,8 @@ module partition_tb;
     end
     if (tap_read && tap_write)
       fail("bench: tap read and tap write together");
-    // A write sampled with rst_n at 0 reaches the macros as the reset acts,
-    // which the specification leaves open, so the bench sends none.
+    // A write sampled with rst_n at 0 before the reset acts is made; the
+    // bench sends none.
     if (tap_write) begin
       if (pin_low)
         fail("bench: tap write at the edge before the reset acts");
