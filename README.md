@@ -141,7 +141,10 @@ Yosys with `read_slang`, Verilator and Icarus Verilog.
 both levels, the partition flow through global placement and chain
 stitching, the floorplan check and its bad case, and `signoff run --early`
 on the placed partition and on the top's synthesized netlist. It passed on a
-clean clone of commit 1e82ee9 with an empty HOME in 9 min 27 s.
+clean clone of commit dbc7507 with an empty HOME in 8 min 43 s. That commit
+changed only a comment of the partition bench and a passage of the test plan
+after the sign-off run above; the bench's checks (lock, design, bench,
+coverage, mutants) passed on it in that CI run.
 
 Make `build/` a link to a folder outside the checkout before a long run; a
 stage is redone when the content of its inputs changes. In the release run a
